@@ -1,0 +1,399 @@
+Interface of the jitter-separation trigger
+==========================================
+
+This note gives everything that is seen at the ports and the ring
+registers of level ``jst``, with the arithmetic of every stage. The
+reference model and the testbench are written from it alone. Numbers are
+decimal unless they carry ``0x``. Signed values are two's complement, and
+``>>>`` is an arithmetic shift, so it rounds toward minus infinity.
+
+Ports
+-----
+
+All inputs are sampled on rising edges. ``NUM_TRACKERS`` is a parameter of
+the top (4, within 3 to 5) and ``SCAN_CHAINS`` is 16.
+
+==================== ====== ========= ====================================================
+port                 dir    clock     use
+==================== ====== ========= ====================================================
+core_clk             in               core clock, 1.0 GHz
+core_rst_n           in     (async)   core reset, active low
+lane_clk0..3         in               recovered lane clocks, 250 MHz ±200 ppm
+lane_rst_n0..3       in     (async)   lane resets, active low
+lane_data0..3[39:0]  in     lane_clkN one lane word each lane_clkN cycle
+ring_clk             in               ring clock, 100 MHz
+ring_rst_n           in     (async)   ring reset, active low
+ring_data_in         in     ring_clk  ring serial data
+ring_frame_in        in     ring_clk  ring frame, high for each bit of a frame
+ring_data_out        out    ring_clk  ring serial data to the next stop
+ring_frame_out       out    ring_clk  ring frame to the next stop
+trig_valid           out    core_clk  trigger strobe, one cycle per event
+trig_event[31:0]     out    core_clk  event record, meaningful while trig_valid is high
+scan_en              in               scan shift enable (0 in functional mode)
+scan_in[15:0]        in               scan chain inputs
+scan_out[15:0]       out              scan chain outputs (low in the RTL)
+==================== ====== ========= ====================================================
+
+Every output is driven by a flop. ``trig_valid`` has no handshake: an
+event is never held back or repeated.
+
+Lane word
+---------
+
+Each lane delivers one 40-bit word in every lane_clk cycle.
+
+=========== ============ ==========================================================
+bits        field        meaning
+=========== ============ ==========================================================
+[39:38]     type         0 idle, 1 edge record, 2 marker, 3 reserved
+[37:27]     run          bit periods since the previous edge, 1 to 2047, saturating
+[26]        polarity     1 for a rising data edge
+[25:18]     coarse       signed count of coarse periods from reference to data edge
+[17:9]      fine_ref     fine code of the CDR reference edge, 0 to 511
+[8:0]       fine_data    fine code of the data edge, 0 to 511
+=========== ============ ==========================================================
+
+Only edge records carry fields. Idle, marker and reserved words carry no
+meaning below bit 38.
+
+Stream and framing
+------------------
+
+The four lanes carry one interleaved stream: edge record k is on lane
+k mod 4. Lane words are numbered in frames of 4,096. Word 0 of a frame is
+a marker and word 1 is an idle, on every lane at the same word index, and
+words 2 to 4,095 are edge records. A frame therefore holds 16,376 edge
+records, and record k of a frame sits in word 2 + (k div 4) of lane
+k mod 4. Consecutive edge records alternate in polarity.
+
+The lanes run from one transmitter clock, so their word rates are equal on
+average and within ±200 ppm of core_clk/4. Their phases differ, and the
+block absorbs up to 12 words of lane-to-lane skew.
+
+Merge
+-----
+
+Each lane word is written into that lane's 32-word elastic buffer with a
+6-bit write sequence tag, which counts the words that arrive on the lane
+(written or not). A word that arrives when the buffer is full is not
+written.
+
+The reader in the core domain works in rounds of four core cycles. In a
+round it takes one word from each lane in the order 0, 1, 2, 3. Edge
+records become merged records, one a cycle, and marker and idle words
+leave an empty cycle. The merged record register holds the fields of the
+lane word and the merge timestamp (below).
+
+Alignment
+  After reset and after any ingress error the reader discards words on
+  every lane until a marker is at the head of each lane. A lane that has
+  its marker waits for the others. If every lane does not hold its marker
+  within 56 core cycles (14 words) of the first, the waiting markers are
+  discarded, the timeout bit is set and the search goes on. When all four
+  hold their marker the reader takes them in one round, the ingress is
+  aligned, and an alignment pulse goes to the datapath.
+
+Drift
+  In the round after the marker round the reader deals with the idle
+  word. It measures the fill of each lane's buffer (as seen in the core
+  domain, which lags the writer by the synchronizer) and takes the
+  smallest. Above 8 words it drops the idles (no idle round), below 4 it
+  repeats the idle round once, and otherwise it takes the idles in one
+  round. The decision is the same for all lanes. The status counters
+  ``drops`` and ``repeats`` count these.
+
+Checks
+  Once aligned, the reader expects every lane's marker at word 0 of each
+  frame and its idle at word 1, and an edge record at every other word.
+  A marker or idle elsewhere, a missing marker or idle, a reserved type, a
+  tag that is not one more than the lane's previous tag (modulo 64), an
+  empty buffer at a lane's turn, or a lane reset sets the matching sticky
+  error bit. The ingress then leaves the aligned state and realigns at
+  the next markers, discarding every word until then, so no buffer can
+  overflow. The records lost are those from the error to the next marker.
+
+Merge timestamp
+  core_clk rising edges are numbered from the first edge at which
+  core_rst_n is sampled high after being low, which is edge 0. The merge
+  timestamp of a record is the low 16 bits of the number of the edge that
+  loads it into the merged record register. The trigger of a record is
+  loaded into trig_valid by edge timestamp + 10, exactly.
+
+Record pipeline
+---------------
+
+Records never stall. The bank and table accesses that need them are
+given per stage in the specification. What follows is the function, record
+by record. A record is *processed* when the tables are valid and
+tracking has resumed (see Calibration). Unprocessed edge records still
+advance the pattern history and the tracker phases.
+
+Linearization
+  Each interpolator has a table of 512 entries of 16 bits. Entry b holds
+  a 15-bit bin center ``center[b]`` in bits [14:0] and an empty flag in
+  bit 15. ``cd = center_data[fine_data]`` and
+  ``cr = center_ref[fine_ref]``, both unsigned.
+
+Time interval error
+  ``full = (coarse << 15) + cr - cd`` with coarse sign-extended, computed
+  in 24 bits, then ``tie = sat12(full >>> tie_shift)``, where ``sat12``
+  clamps to -2048..2047. The center LSB is one coarse period / 32,768,
+  so the TIE LSB is one coarse period × 2^(tie_shift - 15).
+
+Decalibration
+  For each processed record whose data entry has the empty flag set, the
+  data table's decalibration counter increments, and likewise for the
+  reference entry and the reference counter. The counters are 16 bits and
+  saturate at 65,535. They clear at core reset and at the start of each
+  calibration.
+
+Pattern history
+  A 10-bit history h, cleared by core reset and by the alignment pulse.
+  For each merged edge record with run r and polarity pol, v = not pol is
+  the level of the bits since the previous edge, and
+  ``h = ((h << r) | (v ? 2^min(r,10) - 1 : 0)) & 1023``. The pattern of
+  the record is this new h, so p[0] is the bit just before the edge.
+
+Pattern average
+  Each pattern p has an entry of a 20-bit signed average ``avg`` with 8
+  fraction bits (TIE LSB / 256) and a 12-bit count ``cnt``. For each
+  processed record, with ``avg`` and ``cnt`` the entry's values after all
+  earlier records:
+
+  * ``s = min(bitlen(cnt), s_max_eff)``, where bitlen(0) = 0 and
+    bitlen(c) = floor(log2 c) + 1, and ``s_max_eff = min(s_max, 8)``
+  * ``r_ddj = tie - (avg >>> 8)`` (13 bits)
+  * ``settled = (cnt >= min_count)``
+  * ``avg' = sat20(avg + ((tie << 8) >>> s) - (avg >>> s))``
+  * ``cnt' = min(cnt + 1, 4095)``
+
+  The entries are cleared (avg 0, cnt 0) after core reset and at the end
+  of each calibration. The order of updates is the record order, so two
+  records of the same pattern in consecutive cycles see each other.
+
+Tone trackers
+  Tracker t has a 20-bit phase ``ph``, cleared by core reset and by the
+  alignment pulse. For each merged edge record,
+  ``ph = (ph + fcw[t] * run) mod 2^20``. With ``i = ph[19:10]``,
+  ``q = i[9:8]`` and ``j = i[7:0]``, the table
+  ``Q[j] = round(2047 * sin(2π (j + 0.5) / 1024))`` gives
+  ``sine(i) = Q[j], Q[255-j], -Q[j], -Q[255-j]`` for q = 0, 1, 2, 3.
+  The record's ``sn = sine(i)`` and ``cs = sine((i + 256) mod 1024)``.
+
+  Each tracker has weights ``wi`` and ``wq``, 20-bit signed with 8
+  fraction bits, cleared by core reset. The prediction of a processed
+  record is ``pred = (wi * sn + wq * cs) >>> 19`` (13 bits), or 0 while
+  pj_enable is 0.
+
+  The weights adapt by delayed LMS with D = 6: the prediction for
+  processed record m uses the weights after the updates of every
+  processed record up to m - 6 and none after. After core reset or an
+  alignment pulse, the first six processed records see no updates from
+  before it that were not yet applied. The update of a processed record
+  is ``wi = sat20(wi + sat20((r_pj * sn) >>> mu_shift))`` and the same for
+  ``wq`` with ``cs``. It is zero when the record is not settled or
+  pj_enable is 0.
+
+Residual and limits
+  ``r_pj = clamp(r_ddj - sum over trackers of pred, -8191, 8191)``
+  (14 bits). For each processed record:
+
+  * ``peak = settled and |r_pj| >= peak_limit``
+  * if settled, ``ms = ms - (ms >> k_eff) + (r_pj^2 << (12 - k_eff))``,
+    where ``ms`` is a 38-bit unsigned mean square with 12 fraction bits
+    (cleared by core reset) and ``k_eff = min(k_rms, 12)``
+  * ``rms = settled and ms >= (ms_limit << 12)``, with ms after this
+    record's update
+  * the record triggers when ``trig_enable and (peak or rms)``
+
+  A record that is not settled never triggers and changes neither ms nor
+  the weights.
+
+Event record
+------------
+
+=========== ============ ======================================================
+bits        field        meaning
+=========== ============ ======================================================
+[31:16]     timestamp    merge timestamp of the record
+[15]        peak         the peak test failed
+[14]        rms          the mean-square test failed
+[13:0]      residual     r_pj, signed
+=========== ============ ======================================================
+
+Calibration
+-----------
+
+A calibration starts when ``cal_start`` is written while no calibration
+runs (it is ignored while one runs). It clears ``tables_valid``, so no
+record is processed from then on, and the decalibration counters.
+
+1. Both tables are cleared (256 cycles).
+2. The histogram starts with the first edge record after the next aligned
+   marker round that follows the clear. Counting every other merged edge
+   record (the first, third, fifth and so on), it adds one to entry
+   fine_data of the data table and entry fine_ref of the reference table,
+   until N = 2^k records have been counted (k = 8 + cal_k, 8 to 15). The
+   record that arrives while a count is written back is never counted.
+3. The rebuild walks the 256 words of each table in order, in 512 cycles.
+   For bins b = 0 to 511 with counts c_b and cum_0 = 0,
+   ``center[b] = min(32767, (cum_b + (c_b >> 1)) << (15 - k))`` computed
+   in 16 bits, the empty flag is ``c_b == 0``, and cum_{b+1} = cum_b + c_b.
+4. The pattern averages are cleared (128 cycles).
+5. ``tables_valid`` is set, and processing resumes with the first edge
+   record after the next aligned marker round.
+
+If the ingress loses alignment during the histogram, counting goes on
+with the records merged after it realigns.
+
+After core reset ``tables_valid`` is 0, because the tables may hold
+counts or random contents, so nothing is processed and nothing triggers
+until a calibration has completed.
+
+Configuration ring
+------------------
+
+The ring stop is a 40-bit chain on ring_clk. At each ring_clk edge
+``ring_frame_out`` takes ``ring_frame_in``. At each edge where
+``ring_frame_in`` is 1, ``ring_data_out`` takes ``chain[0]`` and the chain
+shifts, ``chain = {ring_data_in, chain[39:1]}``. So the stop passes on its
+old contents first, LSB first, and a frame of 40 bits leaves the new
+command in the chain. A frame counts only if the stop saw
+``ring_frame_in`` low after its reset ended and before the frame began.
+
+A frame ends at the first edge where ``ring_frame_in`` is 0 after a 1.
+The chain then holds a command:
+
+======== ========== =============================================
+bits     field      meaning
+======== ========== =============================================
+[39]     write      1 write, 0 read
+[38:32]  address    register address
+[31:0]   data       value to write (ignored for a read)
+======== ========== =============================================
+
+A write is passed to the core by a four-phase load handshake, and a read
+by a four-phase snapshot handshake, each with the idle state as its
+reset value on both sides. For a read, the core captures the register,
+and the ring stop loads ``{overrun, address, value}`` into the chain, so
+the next frame carries it out. The read value is loaded only while
+``ring_frame_in`` is 0; if a frame is running when it arrives, it is
+dropped and ``overrun`` is set.
+
+A frame that ends while a handshake is still in progress is dropped and
+sets the ring stop's sticky ``overrun`` bit, which is carried out in bit
+39 of the next read response and then cleared. A handshake takes at most
+12 ring_clk cycles, so frames that end at least 16 ring_clk cycles apart
+never meet. A frame ends at most every 40 cycles when frames are full
+length, so the ring runs at its full rate.
+
+Registers
+---------
+
+Core configuration registers, with their reset values. Fields not listed
+read 0 and ignore writes. Writes to status registers and to unmapped
+addresses are ignored, and those read 0.
+
+======= ============= ======= ==================================================
+address name          reset   fields
+======= ============= ======= ==================================================
+0x00    control       0       [0] trig_enable, [1] pj_enable, [8] cal_start
+                              (write 1, reads 0), [9] error_clear (write 1,
+                              reads 0)
+0x01    cal_config    0       [2:0] cal_k, N = 2^(8 + cal_k)
+0x02    tie_config    4       [3:0] tie_shift
+0x03    ddj_config    0x1008  [3:0] s_max, [15:8] min_count
+0x04    peak_limit    0x3FFF  [13:0] peak_limit
+0x05    ms_limit      0x3FFFFFF [25:0] ms_limit, in LSB squared
+0x06    rms_config    8       [3:0] k_rms
+0x07    pj_config     16      [4:0] mu_shift
+0x08+t  fcw_t         0       [19:0] fcw of tracker t, t < NUM_TRACKERS
+======= ============= ======= ==================================================
+
+Status registers, read only:
+
+======= ============= ==========================================================
+address name          fields
+======= ============= ==========================================================
+0x10    status        [0] tables_valid, [1] cal_busy, [2] aligned,
+                      [3] error (any bit of errors)
+0x11    errors        sticky: [3:0] tag break per lane, [7:4] marker or idle
+                      out of place per lane, [8] marker timeout,
+                      [12:9] lane reset per lane, [13] empty buffer
+0x12    decal         [15:0] data table, [31:16] reference table
+0x13    events        [31:0] trigger events since core reset, wrapping
+0x14    mean_square   [31:0] ms >> 12, saturated at 2^32 - 1
+0x15    adjust        [15:0] idle drops, [31:16] idle repeats, wrapping
+0x16    build         [7:0] NUM_TRACKERS
+======= ============= ==========================================================
+
+``error_clear`` clears the sticky error bits. Realignment does not wait
+for it.
+
+A configuration write takes effect in the core cycle after the core sees
+the load request. The record at which a change to a datapath field takes
+effect is not defined, so a field is changed between bursts of traffic,
+or the events around the change are not compared.
+
+Resets
+------
+
+Each reset input is synchronized into its own domain by two stages and
+acts synchronously. Assertion and release are both seen two to three
+cycles of the domain's clock after the input changes.
+
+============ ========== ========================================================
+reset        minimum    effect of this reset alone
+============ ========== ========================================================
+core_rst_n   50 ns      Configuration to its defaults, without a load.
+                        tables_valid, errors, counters, pattern history,
+                        phases, weights and ms cleared. Every lane buffer is
+                        emptied on both sides, and a ring handshake in
+                        progress is withdrawn. After release the pattern
+                        averages are cleared (128 cycles), and the ingress
+                        aligns at the next markers.
+lane_rst_nN  20 ns      Lane N's buffer is emptied on both sides and its tag
+                        restarts at 0. The ingress records a lane-reset error
+                        and realigns at the next markers after the release.
+ring_rst_n   40 ns      The chain, the overrun bit and the ring side of both
+                        handshakes return to idle. The core's configuration
+                        is kept. A load already requested either completes
+                        with the frame's data or does not happen.
+============ ========== ========================================================
+
+The minimum covers every synchronizer that the reset must reach: core
+reset reaches each lane domain and the ring domain, so 50 ns holds it
+for at least four ring_clk cycles.
+
+While the logic behind a port is in reset the port accepts nothing:
+
+* lane words that arrive before lane N's synchronized reset releases (up
+  to three lane_clk cycles after lane_rst_nN rises), or while core reset
+  holds the lane, are not written;
+* the ring stop ignores frames until it sees ring_frame_in low after its
+  reset releases;
+* while core reset is active, as seen in the ring domain, frames still
+  pass along the ring but their commands are dropped and set overrun. A
+  request raised before the core reset is withdrawn. After core reset the
+  core accepts a request only after it has seen the request low.
+* trig_valid is 0 while core reset is active and until the first
+  processed record reaches it.
+
+Where requests meet
+-------------------
+
+=========================================== ==========================================
+case                                        outcome
+=========================================== ==========================================
+two records of one pattern within 3 cycles  each sees the other's update (forwarded)
+records of one pattern further apart        read from the bank, already written
+cal_start during a calibration              ignored
+cal_start during tracking                   processing stops at once, then as above
+frame end during a handshake                command dropped, overrun set
+read response while a frame runs            response dropped, overrun set
+core reset during a ring handshake          request withdrawn, no load, overrun set
+ring reset during a load                    load completes with the frame's data or
+                                            not at all
+lane reset or lane error during traffic     all lanes discard until the next markers
+error_clear together with a new error       the new error stays set
+=========================================== ==========================================

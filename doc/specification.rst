@@ -1,0 +1,240 @@
+Jitter-separation trigger: specification
+========================================
+
+The jitter-separation trigger takes edge records from four PHY lanes,
+merges them into one stream of one record per core cycle, linearizes the
+two fine codes of each record and forms the time interval error (TIE) of
+the data edge against the CDR reference edge. It removes data-dependent
+jitter with a running average per 10-bit pattern, and periodic jitter
+with LMS notch trackers. The residual's peak and running mean square are
+tested against limits, and a breach fires a trigger strobe with a 32-bit
+event record on the east edge. A daisy-chained register ring configures
+it.
+
+The block is one flat level, ``jst`` (top module ``jst``), in ASAP7 at
+1.0 GHz at SS 0.63 V 100 C. Everything seen at the ports and the ring
+registers, and the arithmetic of every stage, is in the interface note
+(doc/interface.rst). This document gives the structure behind it. The
+linearization follows "Methods of precise determining the transfer
+function of picosecond time-to-digital converters", sections 3 and 4
+(number summation and code-density calibration) and section 5 (new code
+combinations as a decalibration indicator).
+
+Units
+-----
+
+============ ============== ===================================================== ====================
+unit         clock          contents                                              macros
+============ ============== ===================================================== ====================
+lane_rx (x4) lane_clkN      input register, write pointer (binary and Gray),      1 x fakeregfile_32x46
+                            tag counter, read-pointer synchronizer
+ingress      core_clk       write-pointer synchronizers, read pointers (Gray),
+                            alignment, drop and repeat, checks, round-robin
+                            merge, merged record register, merge timestamp
+lin          core_clk       two table ports, histogram read-modify-write,          2 x fakeram7_256x32
+                            rebuild, decalibration counters, TIE
+ddj          core_clk       pattern history, bank ports, forward select,          4 x fakeregfile_128x64
+                            three-operand update, bank clear
+pj (x N)     core_clk       phase accumulator, quarter-wave sine table,
+                            two-stage products, weights, update queue
+limit        core_clk       residual subtract, peak test, squarer, mean square,
+                            trigger, event record, timestamp delay
+cfg_ring     ring_clk and   40-bit chain and frame decode (ring side),
+             core_clk       configuration and status registers, handshakes
+                            (core side)
+============ ============== ===================================================== ====================
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``jst_ram_lane``, ``jst_ram_table``, ``jst_ram_bank``, ``jst_clock_gate``,
+``jst_sync``, ``jst_reset_sync``). The RTL instantiates the macros by
+their kit names inside the wrappers. Their simulation models are the
+project's own, with the Liberty pin names and plain overwrite writes,
+because the kit's fakeram7_256x32 model ORs each write into the old word
+and its fakeregfile models have other ports. In a model, a read and a
+write of the same word at one edge return the old word.
+
+Pipeline
+--------
+
+Records never stall. E0 is the edge that loads the merged record
+register, and the trigger pin follows exactly 10 edges later. The work in
+the cycle that ends at each edge:
+
+====== =====================================================================================
+edge   work
+====== =====================================================================================
+E0     merged record register and merge timestamp
+E1     table addresses from the fine codes into both table macros; pattern history
+       updated; tracker phases advanced by fcw × run
+E2     table read data registered; bank read address into the macro; sine and cosine
+       registered; the record pops the tracker update queue into the weights
+E3     TIE registered, empty flags counted; bank read data registered; forward compares
+       registered; first product stage
+E4     forward select, three-operand update, r_ddj and settled registered; second
+       product stage and predictions registered
+E5     r_pj = r_ddj - sum of predictions; the update register is written to its bank
+E6     peak test on abs(r_pj); first squarer stage; r_pj × sine and r_pj × cosine
+E7     second squarer stage; weight updates shifted and saturated, pushed on the queue
+E8     mean-square update
+E9     mean-square test, trigger decision, event record
+E10    trig_valid and trig_event output registers
+====== =====================================================================================
+
+Forwarding
+  The update of record n is registered at E4 and written at E5, so the
+  reads of records n+1, n+2 and n+3 were latched at or before that write.
+  The pattern of each record is compared with the patterns one, two and
+  three cycles ahead of it one cycle early (at E3), and the compares are
+  registered. The update cycle then holds a 4:1 select (pending results of
+  the records one, two and three cycles ahead, or the macro word) ahead of
+  a carry-save stage and a 20-bit adder. The step s follows from the
+  forwarded count. Because bubbles come in whole rounds of four cycles,
+  records within three cycles of each other are consecutive records, and
+  consecutive records alternate p[0]. So records one or three cycles apart
+  are in different banks, and no read meets a write to the same word.
+  This cycle is about 0.75 ns in LVT at SS, so the path is built in LVT.
+
+Delayed LMS
+  Each tracker keeps a queue of weight updates, which starts with six
+  zero entries after core reset and after an alignment pulse. A processed
+  record pushes its update at E7 and pops the oldest update into the
+  weights when it passes E2. Record m therefore sees exactly the updates
+  of records up to m - 6, whatever bubbles fall between them, which makes
+  D = 6 a property of the record order. With no bubbles this is the
+  ordinary delayed LMS, with the weights written at E8 of the record six
+  earlier.
+
+Memories
+--------
+
+================== ===== ============================== ============ ==========================================
+macro              count use                            clocks       mapping
+================== ===== ============================== ============ ==========================================
+fakeregfile_32x46  4     lane elastic buffer            wclk lane,   32 words of 40 bits and a 6-bit tag;
+                                                        rclk core    6-bit Gray pointers
+fakeram7_256x32    2     bin centers (data, reference)  core_clk     bin b in word b[8:1], half b[0]
+fakeregfile_128x64 4     pattern banks                  core_clk     bank {p[0], p[9]}, word p[8:2], half p[1]
+================== ===== ============================== ============ ==========================================
+
+A table entry is a 15-bit center with the empty flag in bit 15; during a
+calibration it holds the 16-bit count. A bank half holds ``avg`` in bits
+[19:0] and ``cnt`` in bits [31:20], and a write sets one half through the
+write mask.
+
+Histogram spacing
+  A table read is issued in one cycle and the incremented word written
+  back in the next. Counting every other edge record leaves the write
+  cycle free, and a record that arrives during it is not counted. The
+  count N is 2^k with k from 8 to 15, so no 16-bit count overflows (at
+  k = 16 one bin holding every sample would wrap to 0).
+
+Centers
+  A center is (cumulative count + count/2) << (15 - k), at most 2^15, so
+  it is formed in 16 bits and clamped at 32,767. Without the clamp the
+  bins above the active range, whose cumulative count is N, would wrap to
+  0 and move a later TIE by a full coarse period.
+
+Pattern average fraction
+  The average has f = 8 fraction bits and s is at most f, so an entry
+  keeps moving until it is within one TIE LSB of its input. Without them,
+  an entry with a saturated count and s = 12 would never move again.
+
+Mean-square fraction
+  The mean square has 12 fraction bits, at least the largest k_rms. With
+  none, k_rms = 10 and a steady residual of 30 LSB would add
+  900 >> 10 = 0 each record, and the RMS test would never fail.
+
+Settling
+  A record whose pattern entry has fewer than min_count earlier updates
+  is not settled: it updates the entry but is left out of the peak test,
+  the mean square and the weights. Without this, the first edge of each
+  pattern after a clear, with no average removed, would trigger.
+
+Interfaces between units
+------------------------
+
+All core-domain units take ``clk`` (core_clk) and ``rst`` (the
+synchronized core reset, active high and synchronous).
+
+=================== ========= ======== ================================================================
+signal              from      to       meaning
+=================== ========= ======== ================================================================
+rec_valid           ingress   all      an edge record is in the merged record register (E0)
+rec_run, rec_pol,   ingress   all      its fields
+rec_coarse,
+rec_fine_ref,
+rec_fine_data
+rec_stamp[15:0]     ingress   limit    merge timestamp
+rec_marker          ingress   lin      an aligned marker round was taken in this cycle
+rec_align           ingress   ddj, pj  alignment pulse (with the marker round that aligns)
+proc_e1             lin       ddj, pj  the record at E1 is processed
+tie_e3[11:0]        lin       ddj      TIE at E3
+bank_clear          lin       ddj      clear the pattern banks (end of calibration)
+bank_busy           ddj       lin      a bank clear is running
+rddj_e4[12:0]       ddj       limit    r_ddj at E4, with proc_e4 and settled_e4
+pred_e4[t][12:0]    pj        limit    predictions at E4
+rpj_e5[13:0]        limit     pj       r_pj at E5, with upd_e5 (processed and settled)
+trig_valid,         limit     ports    output registers
+trig_event
+=================== ========= ======== ================================================================
+
+The configuration fields go from cfg_ring to the units as plain core-domain
+signals named ``cfg_`` and the field name (``cfg_fcw`` is an array), and
+``cal_start`` and ``error_clear`` as one-cycle pulses. The status fields
+come back the same way.
+
+Clocks, resets and crossings
+----------------------------
+
+============== ============= ======== =================== ==============================================
+clock          func          shift    sinks               tree
+============== ============= ======== =================== ==============================================
+core_clk       1.0 ns        10 ns    about 9,000 flops,  trunk from the north-edge pin, insertion at most
+                                      14 macro pins       350 ps, skew at most 80 ps
+lane_clk0..3   3.9992 ns     10 ns    about 150 flops and local to its lane's zone, insertion at most
+                                      one wclk each       350 ps, skew at most 80 ps
+ring_clk       10 ns         10 ns    about 600 flops     local to the ring zone
+============== ============= ======== =================== ==============================================
+
+The lane period is 4 ns less 200 ppm, the fastest that the PHY may
+deliver. Setup uncertainty is 3% of each period and hold uncertainty
+10 ps.
+
+The clocks are asynchronous to each other, but the constraints declare
+no clock groups, because a group is a full false path and would drop the
+bound on the crossings. Every ordered pair of clocks gets
+``set_max_delay -ignore_clock_latency`` of 0.8 ns with
+``set_false_path -hold``, and so do the reset inputs.
+
+Crossings:
+
+* eight Gray buses, a write pointer (lane to core) and a read pointer
+  (core to lane) for each lane. The launch flop drives the bus directly,
+  and the first synchronizer stage sits beside the launch flops. Each bus
+  must reach its first stage within 800 ps, with at most 150 ps of spread
+  across its bits;
+* buffer words, read in the core domain only when the synchronized write
+  pointer shows them written (qualified by the Gray pointer);
+* the load and snapshot handshakes (request and acknowledge through
+  synchronizers, command and response held stable while qualified);
+* each reset input into its own domain, and core reset into each lane
+  domain and the ring domain.
+
+Scan
+----
+
+Every functional flop is a scan flop. There are 16 chains: one per lane
+domain, one for the ring domain, and eleven for the core flops, at most
+1,000 each, so no chain mixes clocks and none ends on a synchronizer's
+first stage. The scan ports stand in the RTL with outputs tied low. Flops
+are swapped for scan flops after the floorplan and stitched by location
+after global placement. Clock gates are ICG cells with SE on scan_en.
+Shift mode runs every clock at 100 MHz with scan_en high.
+
+Size
+----
+
+The cells are counted at the first synthesis, and ``NUM_TRACKERS`` is set
+within 3 to 5 to come nearest 50,000 placed cells, with repair, the trees
+and hold buffers adding 10 to 20% at placement. The locked ``cells``
+figure of 100,000 is only a ceiling against a runaway synthesis.

@@ -1,0 +1,24 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeregfile_32x46 fakeram7_256x32 fakeregfile_128x64} {
+  read_lef $lef_dir/$macro.lef
+}
+read_def $::env(DEF_FILE)
+
+# PLACEMENT VIEW
+# Cells, macros, pins and the notch's blockage, without the supply grid. The
+# view needs the GUI, which runs the commands and returns.
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 600 $::env(PICTURE)
+} false

@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+TOP := jst
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test ci bench early check-floorplan model clean
+
+all: place
+
+# SYNTHESIS, LAYOUT AND EQUIVALENCE RULES
+include tools/synthesis.mk
+include tools/layout.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the summary line counts them
+CI_STEPS := bench place equivalence early check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci: test
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-bench
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model
+
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff*

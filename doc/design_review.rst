@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases
+through it, and again later for four more cases. Each row gives the
+failing case against the original plan, its severity, the fix that the
+specification now carries, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A bit error removes one lane's marker. The other lanes wait at
+       their markers for a whole frame, a lane buffer overflows after
+       about 16 words, and thousands of records are lost before
+       alignment returns. A spurious marker or a lane held in reset does
+       the same.
+     - high
+     - The wait for markers is bounded at 14 words. Once aligned, markers
+       are expected at their index and checked. An error sets a sticky
+       bit and every lane discards until the next markers.
+     - ``markers`` (lost marker, extra marker, lane in reset),
+       ``resets``; the ingress model
+   * - DR-2
+     - With a toggle for the configuration load, a ring reset alone after
+       an odd number of loads flips it, the core loads an all-zero chain
+       and every record triggers. The core reset has the mirror fault.
+     - high
+     - Four-phase load and snapshot handshakes with the idle state as the
+       reset value on both sides.
+     - ``ring`` (ring reset and core reset alone after one and after two
+       loads)
+   * - DR-3
+     - With no fraction bits in the pattern average and s = 12, an
+       average of 1,000 against a TIE of 3,000 never moves.
+     - high
+     - Eight fraction bits, s at most 8, banks cleared after core reset
+       and after each calibration.
+     - ``saturated``
+   * - DR-4
+     - A run field saturating at 31 loses phase on long runs, and a
+       tone's prediction drifts into antiphase.
+     - high
+     - run[37:27] counts 1 to 2,047, coarse is [25:18].
+     - ``long_runs``
+   * - DR-5
+     - Bins above the active range wrap their center from 2^15 to 0, and
+       at k = 16 a single hot bin wraps its count to 0.
+     - medium
+     - Centers in 16 bits clamped at 32,767; k from 8 to 15.
+     - ``calibration``
+   * - DR-6
+     - The kit's fakeram7_256x32 model ORs each write into the old word,
+       so the clear leaves old bits and histogram counts grow wrongly.
+     - high
+     - Own models of all three macros with plain overwrite writes.
+     - ``calibration`` and ``workload`` on RTL and on both netlists
+       (gate simulation)
+   * - DR-7
+     - With the bank chosen by p[9:8], records three apart can use the
+       same word of one bank, and the read of the later one is latched on
+       the edge that writes the earlier, which the macro does not define.
+     - medium
+     - Bank {p[0], p[9]}, word p[8:2], half p[1], so records one or three
+       apart always use different banks.
+     - ``collisions``; the pattern-bank model
+   * - DR-8
+     - A timestamp taken from the counter in the cycle that ends at E0
+       reads an exact 10-edge pipeline as 11.
+     - medium
+     - The timestamp is the number of the edge that loads the merged
+       record register, with the edges numbered from a stated origin.
+     - ``workload`` (``FIGURE trigger_latency_cycles``), every event
+       checked for exactly 10
+   * - DR-9
+     - A throughput window opened at the end of a calibration counts
+       records still in the pipeline and reads below 1.0, and the merged
+       register is not visible at the ports.
+     - medium
+     - Throughput is measured at the ports in a window with no marker,
+       with every record triggering.
+     - ``workload`` (``FIGURE edges_per_cycle``)
+   * - DR-10
+     - Asynchronous clock groups make every crossing a full false path
+       and drop the 0.8 ns bound on the Gray buses, handshakes and resets.
+     - high
+     - No clock groups. Every ordered clock pair gets
+       ``set_max_delay -ignore_clock_latency`` 0.8 ns and
+       ``set_false_path -hold``.
+     - early sign-off run in CI; the Gray-bus report
+   * - DR-11
+     - A port budget on ``ring_*`` also matches ring_clk and ring_rst_n.
+     - medium
+     - Separate budgets for ``ring_data_*`` and ``ring_frame_*``.
+     - early sign-off run in CI
+   * - DR-12
+     - The locked cell ceiling of 100,000 lets synthesis grow to three
+       times the estimate unnoticed.
+     - medium
+     - None in the limits: the figure is only a ceiling. The placed cell
+       count is reported at every run against the estimate of 50,000.
+     - the synthesis record and the runs table
+   * - DR-13
+     - A running mean square without fraction bits and k_rms = 10 adds
+       900 >> 10 = 0 for a steady residual of 30 LSB, so the RMS test
+       never fails.
+     - high
+     - The mean square carries 12 fraction bits and is compared with the
+       limit at the same scale.
+     - ``saturated`` (steady 30 LSB residual against a limit of 20 LSB)
+   * - DR-14
+     - After a bank clear the first edge of each pattern is tested with no
+       average removed, so a pattern with a large steady offset triggers
+       once per entry, possibly long after start-up.
+     - medium
+     - A record is settled only when its entry has min_count earlier
+       updates. Unsettled records update the entry but skip the peak
+       test, the mean square and the weights.
+     - ``settling``
+   * - DR-15
+     - Core reset just after a frame end, with the ring side not reset,
+       leaves the request high, and the core loads the old frame over its
+       defaults after the reset, or hangs if it waits for a rising
+       request.
+     - high
+     - Core reset is synchronized into the ring domain, where it withdraws
+       the request and drops commands. After reset the core accepts a
+       request only after it has seen the request low.
+     - ``reset_sweep`` (core reset 1 ns after a frame end, and in each
+       cycle of a handshake)
+   * - DR-16
+     - A core reset during a calibration leaves histogram counts in the
+       tables, and records are then linearized with counts as centers.
+     - high
+     - Core reset clears tables_valid, which only a completed calibration
+       sets, and no record is processed while it is clear.
+     - ``settling`` (core reset in mid-calibration)

@@ -11,7 +11,7 @@ Ports
 -----
 
 All inputs are sampled on rising edges. ``NUM_TRACKERS`` is a parameter of
-the top (4, within 3 to 5) and ``SCAN_CHAINS`` is 16.
+the top (5, within the accepted 3 to 5) and ``SCAN_CHAINS`` is 16.
 
 ==================== ====== ========= ====================================================
 port                 dir    clock     use
@@ -90,25 +90,33 @@ Alignment
   its marker waits for the others. If every lane does not hold its marker
   within 56 core cycles (14 words) of the first, the waiting markers are
   discarded, the timeout bit is set and the search goes on. When all four
-  hold their marker the reader takes them in one round, the ingress is
-  aligned, and an alignment pulse goes to the datapath.
+  hold their marker the reader waits four more rounds, so that the
+  smallest fill starts inside the window below, and then takes the four
+  markers in one round. The ingress is then aligned. The marker round
+  raises ``rec_marker`` and, when it aligns, the alignment pulse, both in
+  the cycle of lane 3's marker.
 
 Drift
   In the round after the marker round the reader deals with the idle
-  word. It measures the fill of each lane's buffer (as seen in the core
-  domain, which lags the writer by the synchronizer) and takes the
-  smallest. Above 8 words it drops the idles (no idle round), below 4 it
-  repeats the idle round once, and otherwise it takes the idles in one
-  round. The decision is the same for all lanes. The status counters
+  word. It takes the fill of each lane's buffer in the last cycle of the
+  marker round (words seen written in the core domain, which lags the
+  writer by the synchronizer, less words taken) and uses the smallest.
+  Above 8 words it drops the idles, so the first records follow in the
+  round after the marker round. Below 4 it leaves one empty round before
+  the idle round. Otherwise it takes the idles in one round. The decision is the same for all lanes. The status counters
   ``drops`` and ``repeats`` count these.
 
 Checks
   Once aligned, the reader expects every lane's marker at word 0 of each
   frame and its idle at word 1, and an edge record at every other word.
-  A marker or idle elsewhere, a missing marker or idle, a reserved type, a
-  tag that is not one more than the lane's previous tag (modulo 64), an
-  empty buffer at a lane's turn, or a lane reset sets the matching sticky
-  error bit. The ingress then leaves the aligned state and realigns at
+  A marker or idle elsewhere, a missing marker or idle, or a reserved
+  type sets that lane's out-of-place bit. A tag that is not one more than
+  the lane's previous tag (modulo 64) sets its tag bit (the tag is not
+  checked in the round that aligns), an empty buffer at a lane's turn sets
+  the empty bit, and a lane reset sets its lane-reset bit. A word that
+  fails a check is discarded. One fault can set more than one bit: a lost
+  marker also lets the other lanes' waiting markers time out, and a lane
+  reset can also set that lane's out-of-place, tag or empty bit. The ingress then leaves the aligned state and realigns at
   the next markers, discarding every word until then, so no buffer can
   overflow. The records lost are those from the error to the next marker.
 
@@ -187,9 +195,10 @@ Tone trackers
 
   The weights adapt by delayed LMS with D = 6: the prediction for
   processed record m uses the weights after the updates of every
-  processed record up to m - 6 and none after. After core reset or an
-  alignment pulse, the first six processed records see no updates from
-  before it that were not yet applied. The update of a processed record
+  processed record up to m - 6 and none after. An alignment pulse
+  discards the updates not yet applied (those of the records still in the
+  pipeline) but keeps the weights, so the first six processed records
+  after it see the weights as they were. Core reset clears the weights. The update of a processed record
   is ``wi = sat20(wi + sat20((r_pj * sn) >>> mu_shift))`` and the same for
   ``wq`` with ``cs``. It is zero when the record is not settled or
   pj_enable is 0.
@@ -226,7 +235,12 @@ Calibration
 
 A calibration starts when ``cal_start`` is written while no calibration
 runs (it is ignored while one runs). It clears ``tables_valid``, so no
-record is processed from then on, and the decalibration counters.
+record is processed from the one that enters the merged record register
+in that cycle on, and it clears the decalibration counters, which stay at
+0 until tracking resumes. Records already past E0 finish and may still
+trigger. The calibration takes ``cal_k`` when it starts, and a later write
+applies to the next calibration. An aligned marker round counts wherever
+a step below waits for one, including the round that aligns.
 
 1. Both tables are cleared (256 cycles).
 2. The histogram starts with the first edge record after the next aligned
@@ -294,21 +308,21 @@ Core configuration registers, with their reset values. Fields not listed
 read 0 and ignore writes. Writes to status registers and to unmapped
 addresses are ignored, and those read 0.
 
-======= ============= ======= ==================================================
-address name          reset   fields
-======= ============= ======= ==================================================
-0x00    control       0       [0] trig_enable, [1] pj_enable, [8] cal_start
-                              (write 1, reads 0), [9] error_clear (write 1,
-                              reads 0)
-0x01    cal_config    0       [2:0] cal_k, N = 2^(8 + cal_k)
-0x02    tie_config    4       [3:0] tie_shift
-0x03    ddj_config    0x1008  [3:0] s_max, [15:8] min_count
-0x04    peak_limit    0x3FFF  [13:0] peak_limit
+======= ============= ========= ==================================================
+address name          reset     fields
+======= ============= ========= ==================================================
+0x00    control       0         [0] trig_enable, [1] pj_enable, [8] cal_start
+                                (write 1, reads 0), [9] error_clear (write 1,
+                                reads 0)
+0x01    cal_config    0         [2:0] cal_k, N = 2^(8 + cal_k)
+0x02    tie_config    4         [3:0] tie_shift
+0x03    ddj_config    0x1008    [3:0] s_max, [15:8] min_count
+0x04    peak_limit    0x3FFF    [13:0] peak_limit
 0x05    ms_limit      0x3FFFFFF [25:0] ms_limit, in LSB squared
-0x06    rms_config    8       [3:0] k_rms
-0x07    pj_config     16      [4:0] mu_shift
-0x08+t  fcw_t         0       [19:0] fcw of tracker t, t < NUM_TRACKERS
-======= ============= ======= ==================================================
+0x06    rms_config    8         [3:0] k_rms
+0x07    pj_config     16        [4:0] mu_shift
+0x08+t  fcw_t         0         [19:0] fcw of tracker t, t < NUM_TRACKERS
+======= ============= ========= ==================================================
 
 Status registers, read only:
 
@@ -322,16 +336,18 @@ address name          fields
                       [12:9] lane reset per lane, [13] empty buffer
 0x12    decal         [15:0] data table, [31:16] reference table
 0x13    events        [31:0] trigger events since core reset, wrapping
-0x14    mean_square   [31:0] ms >> 12, saturated at 2^32 - 1
+0x14    mean_square   [31:0] ms >> 12 (below 2^26, so it never saturates)
 0x15    adjust        [15:0] idle drops, [31:16] idle repeats, wrapping
 0x16    build         [7:0] NUM_TRACKERS
 ======= ============= ==========================================================
 
 ``error_clear`` clears the sticky error bits. Realignment does not wait
-for it.
+for it. The overrun bit is cleared by ring reset. When core reset
+withdraws a request that is still high, overrun is set; a core reset after
+a handshake has finished sets nothing.
 
-A configuration write takes effect in the core cycle after the core sees
-the load request. The record at which a change to a datapath field takes
+A configuration write takes effect within two core cycles after the
+core's synchronizer shows the load request. The record at which a change to a datapath field takes
 effect is not defined, so a field is changed between bursts of traffic,
 or the events around the change are not compared.
 
@@ -377,7 +393,9 @@ While the logic behind a port is in reset the port accepts nothing:
   request raised before the core reset is withdrawn. After core reset the
   core accepts a request only after it has seen the request low.
 * trig_valid is 0 while core reset is active and until the first
-  processed record reaches it.
+  processed record reaches it. trig_event is 0 after core reset, is loaded
+  only with a trigger and holds the last event between triggers.
+* ring_data_out and ring_frame_out are 0 while the ring reset is active.
 
 Where requests meet
 -------------------

@@ -73,8 +73,9 @@ E3     TIE registered, empty flags counted; bank read data registered; forward c
 E4     forward select, three-operand update, r_ddj and settled registered; second
        product stage and predictions registered
 E5     r_pj = r_ddj - sum of predictions; the update register is written to its bank
-E6     peak test on abs(r_pj); first squarer stage; r_pj × sine and r_pj × cosine
-E7     second squarer stage; weight updates shifted and saturated, pushed on the queue
+E6     peak test on abs(r_pj); r_pj × sine and r_pj × cosine
+E7     squarer (the low two bits of r_pj^2 are 0 and r_pj[0], so only the upper bits are
+       registered); weight updates shifted and saturated, pushed on the queue
 E8     mean-square update
 E9     mean-square test, trigger decision, event record
 E10    trig_valid and trig_event output registers
@@ -236,5 +237,11 @@ Size
 
 The cells are counted at the first synthesis, and ``NUM_TRACKERS`` is set
 within 3 to 5 to come nearest 50,000 placed cells, with repair, the trees
-and hold buffers adding 10 to 20% at placement. The locked ``cells``
-figure of 100,000 is only a ceiling against a runaway synthesis.
+and hold buffers adding 10 to 20% at placement. The first synthesis gave
+25,491 cells with four trackers, of which each tracker is about 4,100, so
+five trackers (about 29,600 cells) come nearest, and ``NUM_TRACKERS`` is 5.
+The block is smaller than the estimate because the trackers and the flop
+count (about 4,100 flops against the 9,000 of the early estimate) came out
+at half the planned size. No logic is added to reach the estimate. The
+locked ``cells`` figure of 100,000 is only a ceiling against a runaway
+synthesis.

@@ -1,6 +1,6 @@
 // Jitter-separation trigger, top level.
 module jst #(
-  parameter int NUM_TRACKERS = 4,
+  parameter int NUM_TRACKERS = 5,
   parameter int SCAN_CHAINS  = 16
 ) (
   input  logic                   core_clk,

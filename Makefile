@@ -31,7 +31,7 @@ test:
 ci: test
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-bench
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early

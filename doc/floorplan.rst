@@ -5,9 +5,9 @@ The block is an L. Its bounding box is W by H with W = 1.5 H, and the
 south-west quarter (x < W/2, y < H/2) belongs to the PHY. We size the L
 from the netlist, so that standard cells and macros fill 53% of its area,
 and place pins, macros, grid, taps and scan by scripts that find every
-object by query. The figures below come from the first synthesis
-(25,661 cells, 4 trackers) and the placement run that "Floorplan and
-placement runs" records as the final one.
+object by query. The figures below come from the synthesis with five
+trackers (29,890 cells) and the layout run L7, which "Clock tree and
+routing runs" records.
 
 Outline
 -------
@@ -24,20 +24,20 @@ replaces them, because the swap follows the floorplan directly.
 
 H is never less than 2 × (33.6 + 16.8) = 100.8 um, rounded up to
 101.52 um, because the north-west quadrant must hold a pattern bank above
-a lane buffer (see Macros). This run asks for 101.52 um by area as well.
-A netlist with less than about 3,795 um² of cells would keep that
-outline and fall under 52%, which the check reports.
+a lane buffer (see Macros). A netlist with less than about 3,795 um² of
+cells would keep that outline and fall under 52%, which the check
+reports. This run asks for 105.84 um by area.
 
 ==================================== ===============
 figure                               value
 ==================================== ===============
-cells, flops counted as SDFH         3,850.8 um²
+cells, flops counted as SDFH         4,502.9 um²
 macros (ten)                         2,234.4 um²
-H                                    101.52 um
-W                                    152.28 um
-area of the L                        11,594.6 um²
-utilization of the L, from the query 52.48%
-utilization of the L, floorplan DEF  52.53%
+H                                    105.84 um
+W                                    158.76 um
+area of the L                        12,602.4 um²
+utilization of the L, from the query 53.46%
+utilization of the L, floorplan DEF  53.49%
 ==================================== ===============
 
 The check holds the floorplan to 53% within 1 point. One step of H moves
@@ -61,12 +61,12 @@ north edge      core, ring and scan pins, east of the macros
 east edge       the trigger pins, centred
 =============== ===================================================================
 
-Rows that would enter the notch start again at x = W/2 + 1.08 um (188
-rows in this run). The logic is not fenced. The placer draws each unit
-toward its macros and pins, so the lin and ddj logic gathers below the
-north row, the lane logic beside its buffers, and the trackers and limit
-unit fill the east half, as the picture in "Floorplan and placement runs"
-shows.
+Rows that would enter the notch start again at x = W/2 + 1.08 um (196
+rows in this run). Only the lane logic is held to a region (see Lane
+zones). The placer draws each other unit toward its macros and pins, so
+the lin and ddj logic gathers below the north row, and the trackers and
+limit unit fill the east half, as the picture in "Floorplan and
+placement runs" shows.
 
 Pins
 ----
@@ -82,19 +82,24 @@ reset, so the clock sits in the middle of its group.
 =================================== =============== ===== ===================================
 ports                               edge            layer centre or start
 =================================== =============== ===== ===================================
-lane 0 group                        notch north     M3    x = 0.25 W/2 = 19.0 um
-lane 1 group                        notch north     M3    x = 0.5 W/2 = 38.1 um
-lane 2 group                        notch east      M4    y = 0.72 H/2 = 36.5 um
-lane 3 group                        notch east      M4    y = 0.28 H/2 = 14.2 um
+lane 0 group                        notch north     M3    x = 0.22 W/2 = 17.5 um
+lane 1 group                        notch north     M3    x = 0.53 W/2 = 42.1 um
+lane 2 group                        notch east      M4    y = 0.72 H/2 = 38.1 um
+lane 3 group                        notch east      M4    y = 0.28 H/2 = 14.8 um
 trig_event[0..31], trig_valid       east            M4    centred on y = H/2, bit 0 south
-core_clk, core_rst_n                north           M5    from x = 0.55 W = 83.75 um
+core_clk, core_rst_n                north           M5    from x = 0.55 W = 87.3 um
 ring_clk, ring_rst_n, ring data     north           M5    east of the core pins
 scan_en, scan_in[i], scan_out[i]    north           M5    east of the ring pins, in pairs
 VDD, VSS                            M7 straps       M7    the grid's straps
 =================================== =============== ===== ===================================
 
 The notch's north face takes its pins on M3, because the M5 straps run
-down to the edge of the keep-out there. The pins on the notch faces lie
+down to the edge of the keep-out there. A lane group is 42 pins, or
+15.7 um, and lanes 0 and 1 stand far enough apart that the lane 1 buffer
+fits west of its group without covering the pins of lane 0. With the
+centres at a quarter and a half of the face, as first planned, the lane 1
+buffer covered the last nine pins of lane 0 once the outline grew with
+the fifth tracker (run L1), and the floorplan now stops on that case. The pins on the notch faces lie
 inside the bounding box on the notch edges, and are written as pin boxes
 directly.
 
@@ -111,32 +116,34 @@ The channel takes what the quadrant leaves, up to 10.8 um:
 
     c = min(10.8, (W/2 − 1.08 − 6 × 8.36 − 2 × 2.16) / 3)
 
-where 2.16 um separates the backs of neighbouring pairs. At W = 152.28 um
-this gives c = 6.858 um, and the floorplan stops if c falls under 5 um.
+where 2.16 um separates the backs of neighbouring pairs. At W = 158.76 um
+this gives c = 7.938 um, and the floorplan stops if c falls under 5 um.
 
 The quadrant is also short. A bank is 33.6 um tall and a lane buffer
 16.8 um, so lanes 0 and 1 fit under the bank pairs only if
 H/2 ≥ 33.6 + 16.8 = 50.4 um, that is H ≥ 100.8 um. The north row
-therefore stands flush with the die's north edge and the two lane buffers
-flush on the notch face, outside the core's margin, which leaves 0.36 um
-between them at H = 101.52 um. Lanes 0 and 1 stand one margin (1.08 um)
-west of their pin groups with pins east, over the group, where the
-lane's input register sits. Lanes 2 and 3 face their groups with pins
-west, across an 8.64 um channel that holds the input logic.
+therefore stands flush with the die's north edge. The band left between
+the notch face and the banks (2.52 um at H = 105.84 um) is split, up to
+one margin: lanes 0 and 1 stand 1.08 um off the face, so that wires can
+pass beneath them, and 1.44 um below the banks. At H = 101.52 um they
+would stand 0.18 um off the face. Lanes 0 and 1 stand one margin
+(1.08 um) west of their pin groups with pins east, over the group, where
+the lane's input register sits. Lanes 2 and 3 face their groups with
+pins west, across an 8.64 um channel that holds the input logic.
 
 ================== ==================== ====== ======================= ==========
 role               master               orient lower left (um)         pins face
 ================== ==================== ====== ======================= ==========
-reference table    fakeram7_256x32      R0     67.780, 59.520          west
-data table         fakeram7_256x32      MY     52.562, 59.520          east
-bank               fakeregfile_128x64   R0     42.042, 67.920          west
-bank               fakeregfile_128x64   MY     26.824, 67.920          east
-bank               fakeregfile_128x64   R0     16.304, 67.920          west
-bank               fakeregfile_128x64   MY      1.086, 67.920          east
-lane 0 buffer      fakeregfile_32x46    MY      3.996, 50.784          east
-lane 1 buffer      fakeregfile_32x46    MY     23.004, 50.784          east
-lane 2 buffer      fakeregfile_32x46    R0     85.860, 28.128          west
-lane 3 buffer      fakeregfile_32x46    R0     85.860,  5.808          west
+reference table    fakeram7_256x32      R0     71.020, 63.840          west
+data table         fakeram7_256x32      MY     54.722, 63.840          east
+bank               fakeregfile_128x64   R0     44.202, 72.240          west
+bank               fakeregfile_128x64   MY     27.904, 72.240          east
+bank               fakeregfile_128x64   R0     17.384, 72.240          west
+bank               fakeregfile_128x64   MY      1.086, 72.240          east
+lane 0 buffer      fakeregfile_32x46    MY      2.430, 54.000          east
+lane 1 buffer      fakeregfile_32x46    MY     27.000, 54.000          east
+lane 2 buffer      fakeregfile_32x46    R0     89.100, 29.664          west
+lane 3 buffer      fakeregfile_32x46    R0     89.100,  6.384          west
 ================== ==================== ====== ======================= ==========
 
 Lane buffers are told apart by the port that their write clock traces
@@ -145,8 +152,37 @@ interchangeable. Origins lie on whole sites in x and on the 48 nm M4
 track pitch in y, so the macro pins stay on tracks. Every macro keeps a
 strip of 5 um along its pin edge inside the L and clear of other macros.
 Rows are cut 2 um around each macro, and the placer adds 2 um soft
-halos. Lanes 0 and 1 are 1.0 um from their pin groups and lanes 2 and 3
+halos. Lanes 0 and 1 are 1.4 um from their pin groups and lanes 2 and 3
 9.5 um, against a limit of 20 um.
+
+Lane zones and crossings
+------------------------
+
+Each lane's receive logic (``lanes[N].lane_rx``, about 200 cells) is held
+to a placement region that spans its buffer and its pin group, widened by
+6 um away from the notch and kept inside the core. Without it the placer
+put the lane 1 input register west of its buffer, and forty lane wires
+crossed the macro on M6 to reach it (run L6). The regions also keep each
+lane's tree local to its zone.
+
+The first synchronizer stage of every Gray pointer bus is placed on its
+launch flop after global placement, and detailed placement gives it the
+nearest free site. The buses are found by query: every synchronizer of
+more than one bit (a first stage named ``*sync_first*``), with its launch
+flop traced back through logic to the one flop on another clock. The
+write pointers go from ``lane_rx.wptr_gray`` to the ingress, and the read
+pointers from ``ingress.rptr_gray`` to each lane. The flow stops unless it
+finds eight buses, each bit fed from exactly one flop.
+
+============================== ============== ==============
+launch flop to first stage     placed alone   placed on it
+============================== ============== ==============
+write pointers (24 bits)       2.0 to 18.7 um 1.7 to 8.5 um
+read pointers (24 bits)        0.4 to 1.9 um  (all 48 bits)
+============================== ============== ==============
+
+The distances are between cell origins, from the first placement of the
+five-tracker netlist and from the routed DEF of run L7. The delays and the spread across each bus are the Gray-bus report's.
 
 Power grid
 ----------
@@ -187,7 +223,7 @@ chains  clock                      flops in this run    limit
 ======= ========================== ==================== ==========
 0 to 3  lane_clk0 to lane_clk3     75 each
 4       ring_clk                   87
-5 to 15 core_clk                   334 each             1,000
+5 to 15 core_clk                   383, the last 376    1,000
 ======= ========================== ==================== ==========
 
 Each domain is ordered by a serpentine over bands of 20 rows, and the
@@ -199,7 +235,127 @@ QN reaches scan_out through a buffer of its own, and the tie that held
 the port low in the RTL is removed. The order of every chain is written
 to ``reports/asap7/jst/base/scan_chains.txt`` in the flow's work folder,
 for the scan shift simulation. The placer builds the scan_en buffer
-tree, whose widest net drives 44 loads.
+tree, whose widest net drives 43 loads.
+
+Clock trees
+-----------
+
+Every clock gets its own tree from its pin, built from SLVT buffers
+(BUFx4, BUFx8 and BUFx12f, with BUFx12f at the root). Wires are sized
+from M5, whose resistance is about 19 ohm/um, rather than the platform's
+51 ohm/um for clock wires, because the trunks run on M5 and above. The
+tree builder is held to 40 ps of skew, which leaves the specification's
+80 ps room for routing and for the macros.
+
+The core tree's trunk, every net of it that reaches no register or macro
+pin (59 nets), is routed on M5 to M7 (MIN_CLK_ROUTING_LAYER) with a
+non-default rule of double width and spacing. The leaf nets take the
+ordinary rule and any layer, since each ends at a flop pin on M1.
+
+Macro clock pins are taken off their nets before the tree is built. Left
+on, the macros got a tree of their own, and a macro clock pin of 25 fF
+hung on a register leaf clocked its macro about 130 ps after the
+registers (run C1). After the tree stands, each macro gets a BUFx8 of its
+own beside its pin, fed from the net one level above the leaf buffer
+nearest to it. The macros are then clocked about one buffer earlier than
+the registers around them, which eases the macros' 50 ps input hold in
+the narrow channels at the cost of setup into them, where there is
+room. The lane buffers take their write clock from their lane's tree and
+their read clock from the core tree.
+
+The constraints are read again once the tree stands, so that the port
+budgets count from the registers' mean arrival, and timing is then
+repaired at both corners with 10 ps of setup and 20 ps of hold margin.
+Hold repair added 2,327 buffers after the tree and 173 after global
+routing. Most pad the scan paths, where a flop's QN drives the next SI
+directly, and the macros' data inputs.
+
+Insertion delay and skew after routing (run L7), from the flow's report
+on the extracted layout. Insertion is the mean of early and late
+arrival; skew is the spread of that mean over the registers:
+
+========== ====== ================ ========== ===== ==============
+clock      corner insertion        mean       skew  macro pins
+========== ====== ================ ========== ===== ==============
+core_clk   slow   153.4 to 181.4   159.7      28.0  143.7 to 172.3
+core_clk   fast   85.8 to 115.7    96.6       29.9  87.5 to 108.9
+lane_clk0  slow   89.1 to 98.1     93.1       9.0
+lane_clk1  slow   78.7 to 82.7     80.6       4.0
+lane_clk2  slow   68.1 to 70.1     69.4       2.0
+lane_clk3  slow   68.9 to 73.8     72.2       4.9
+ring_clk   slow   66.9 to 68.2     67.8       1.3
+========== ====== ================ ========== ===== ==============
+
+Times are in ps. The fast corner's lane and ring trees are faster still.
+Every tree meets the specification's 350 ps of insertion and 80 ps of
+skew. The sign-off command's own reading of the same layout gave a core
+latency of 162 ps, a clock skew of 31 ps and a port skew of 11 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7. Before global routing two sets of blockages
+are adjusted:
+
+* the notch's routing blockages are pulled back from its faces by two
+  pitches of each layer. They ended exactly where the lane pins start, and
+  each pin then broke end-of-line and wide-metal spacing against them. The
+  final DEF carries no routing blockages, so the parent sees the pins
+  against the face;
+* M5 is blocked along every macro's pin edge, from 60 nm inside it to
+  12 nm outside. The macros' pins are 24 nm squares on M4 whose neighbours
+  are the macro's own M4 supply bars, 24 nm in from the edge. A V4 via
+  dropped onto a pin came within 13 nm of a bar, and the pins of three
+  banks broke corner and end-of-line spacing some 900 times (runs L2 and L3).
+  With M5 blocked there, every pin leaves on M4 before it turns up.
+
+========================== ==================
+figure (run L7)            value
+========================== ==================
+global-route overflow      2 gcell edges, 1 track each
+detailed-route violations  0
+wire length (global)       about 240,000 um
+design area                7,162 um² (44% of the core)
+placed cells               33,905 (10 macros)
+SLVT share of instances    11.2%
+========================== ==================
+
+The two overflowing gcell edges lie at the lane 3 buffer's pin edge, and
+each is one track over the capacity that the global router keeps for
+detailed routing, with free tracks left on the edge. Detailed routing
+closes there without a violation. This is still open against the target
+of no overflow; "Clock tree and routing runs" gives the tries.
+
+The routed layout, with its clock wires, from run L7:
+
+.. image:: ../runs/layout.png
+
+Final views
+-----------
+
+``make final`` writes the DEF, the netlist and the GDS merged with the
+kit's cells; the DEF is written before parasitics are extracted, and
+each corner then reads the SPEF on its own for the final figures.
+``make views`` writes the hand-off views into ``build/views``, each
+corner and mode in a session of its own:
+
+=================== ===========================================================
+file                contents
+=================== ===========================================================
+jst.lef             abstract: every pin where it lies, and M1 to M7 blocked over
+                    the L alone
+jst_slow.lib,       timing model of each corner, from the functional constraints
+jst_fast.lib        without set_driving_cell, with the source latency set to 0
+jst_slow.spef,      extracted parasitics; ASAP7 has one set of extraction rules,
+jst_fast.spef       so both files hold the same values
+jst_func.sdc,       constraints of each mode as read on the built tree, with the
+jst_shift.sdc       port budgets' reference pins resolved
+jst.v, jst.gds      final netlist and GDS
+=================== ===========================================================
+
+The kit defines no OVERLAP layer, so the abstract's SIZE is the bounding
+box and the notch shows only as the absence of blockages there. The
+parent must allow the PHY into the block's bounding box in the notch.
 
 Checks
 ------
@@ -213,6 +369,10 @@ broken, or if scan_en misses an SE pin or drives over 64 loads on one
 net. The constraints are read a second time for this, in a session of
 their own, with every object query counted.
 
+After the tree, the flow stops if a macro clock pin finds no register
+leaf under its old net. The floorplan stops if lane 0 or 1's buffer would
+cover pins of the lane before it.
+
 ``make check-floorplan`` holds the placed DEF and the flow settings to
 this note: utilization at the floorplan, the keep-out and its rows,
 pin edges and PHY order, macro orientation, pairs, channels and
@@ -225,4 +385,7 @@ the reference table mirrored failed on its facing pair, and a copy of
 the settings with MAX_ROUTING_LAYER = M8 failed on the layer. The
 placement checks failed on a constraint that names a missing port, and
 on a copy of the placed database with a lane buffer moved onto its
-neighbour and one cell's VDD pin disconnected.
+neighbour and one cell's VDD pin disconnected. The lane-buffer check
+stopped the floorplan with the pin centres of 0.25 and 0.5, and the Gray
+bus search stopped on a placed database in which one bus's first stages
+had been renamed (seven buses found).

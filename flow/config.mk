@@ -46,7 +46,7 @@ export LANE_BUFFER_CHANNEL = 8.64
 
 # Centres of the lane pin groups, as shares of the notch face from the west
 # die edge (lanes 0 and 1) or from the south die edge (lanes 2 and 3).
-export LANE_PIN_CENTERS = 0.25 0.5 0.72 0.28
+export LANE_PIN_CENTERS = 0.22 0.53 0.72 0.28
 export LANE_PIN_PITCH = 0.384
 
 # TAPS AND POWER GRID
@@ -54,10 +54,12 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_zones.tcl
+export LANE_ZONE_REACH = 6.0
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # SCAN CHAINS
 # SCAN_BUFFER_CELL drives each scan_out from the last flop of its chain.
@@ -66,5 +68,34 @@ export SCAN_CHAIN_LIMIT = 1000
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
 
 # ROUTING LAYERS
+# MIN_CLK_ROUTING_LAYER holds the clock trunks, the nets that reach no register
+# or macro pin, to M5 and above.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# CLOCK TREE
+# The SDC is read again once the tree stands, so that port budgets count from
+# the registers' mean arrival. SDC_FILE is gone by then, so the hook takes the
+# path under a name of its own.
+export FLOW_CONSTRAINTS := $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
+export CTS_MACRO_BUF = BUFx8_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) $(CTS_LIMITS)
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# TIMING REPAIR
+# Margins in ps, at both corners.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export SKIP_REPORT_METRICS = 1

@@ -92,15 +92,34 @@ foreach pair $pairs {
 # Lanes 0 and 1 stand on the notch's north face, one margin west of their pin
 # groups, with pins east over the group, where the lane's input logic sits.
 # Lanes 2 and 3 face theirs with pins west, across a channel of
-# LANE_BUFFER_CHANNEL that holds the input logic.
+# LANE_BUFFER_CHANNEL that holds the input logic. A buffer on the face must
+# leave the pins of the lane before it uncovered, or those pins get no access.
+# Lanes 0 and 1 stand off the face by half the band left under the north row,
+# up to one margin, so that wires can pass beneath them along the face.
 set pitch [expr { round($::env(LANE_PIN_PITCH) * $dbu) }]
+set free_west [$core xMin]
 foreach lane {0 1} {
   set center [expr { round([lindex $::env(LANE_PIN_CENTERS) $lane] * $notch_x) }]
   set inst [dict get $lane_buffers $lane]
+  set width [[$inst getMaster] getWidth]
   set group_west [expr { $center - 41 * $pitch / 2 }]
-  set x [expr { ($group_west - $margin - [[$inst getMaster] getWidth]) / $x_grid * $x_grid }]
-  set y [expr { ($notch_y + $y_grid - 1) / $y_grid * $y_grid }]
+  set x [expr { ($group_west - $margin - $width) / $x_grid * $x_grid }]
+  set row_bottom [$die yMax]
+  foreach pair $pairs {
+    foreach above $pair {
+      set box [$above getBBox]
+      if { [$box xMin] < $x + $width && $x < [$box xMax] } {
+        set row_bottom [expr { min($row_bottom, [$box yMin]) }]
+      }
+    }
+  }
+  set band [expr { $row_bottom - $notch_y - [[$inst getMaster] getHeight] }]
+  set y [expr { ($notch_y + min($margin, $band / 2) + $y_grid - 1) / $y_grid * $y_grid }]
+  if { $x < $free_west } {
+    error "lane $lane buffer would cover pins west of x = [expr { $free_west / double($dbu) }] um"
+  }
   place_at $inst $x $y MY
+  set free_west [expr { $center + 41 * $pitch / 2 + $margin }]
 }
 foreach lane {2 3} {
   set center [expr { round([lindex $::env(LANE_PIN_CENTERS) $lane] * $notch_y) }]

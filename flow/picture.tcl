@@ -9,16 +9,25 @@ foreach macro {fakeregfile_32x46 fakeram7_256x32 fakeregfile_128x64} {
 read_def $::env(DEF_FILE)
 
 # PLACEMENT VIEW
-# Cells, macros, pins and the notch's blockage, without the supply grid. The
-# view needs the GUI, which runs the commands and returns.
+# Cells, macros, pins, the clock wires once routed and the notch's blockage,
+# without the supply grid or the signal wires. The view needs the GUI, which
+# runs the commands and returns. The die is named as the area, since a fitted
+# view came out empty once the design held placement regions.
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set die [$block getDieArea]
+set ::picture_area [list [expr { [$die xMin] / $dbu }] [expr { [$die yMin] / $dbu }] \
+  [expr { [$die xMax] / $dbu }] [expr { [$die yMax] / $dbu }]]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 600 $::env(PICTURE)
+  save_image -area $::picture_area -width 600 $::env(PICTURE)
 } false

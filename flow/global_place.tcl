@@ -1,0 +1,3 @@
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir crossings.tcl]
+source [file join $flow_dir scan_stitch.tcl]

@@ -1,0 +1,15 @@
+run,date,stage reached,WNS (ps),TNS (ps),worst hold (ps),overflow (gcell edges),DRC count,cell area (um2),placed cells
+F1,2026-12-22,macro placement,,,,,,,
+F2,2026-12-22,macro placement,,,,,,,
+P1,2026-12-22,placement checks,9.3,0,,,,6174,
+P2,2026-12-22,placement checks,9.3,0,,,,6174,
+P3,2026-12-22,placed,13.7,0,,,,6174,26607
+C1,2026-12-23,clock tree,27.5,0,20.0,,,,
+C2,2026-12-23,clock tree,26.8,0,20.0,,,,
+L1,2026-12-23,global route (no pin access),,,,,,,
+L2,2026-12-23,detailed route,,,,9,1060,,
+L3,2026-12-23,detailed route,,,,14,881,,
+L4,2026-12-23,final,33.0,0,6.3,13,0,7168,
+L5,2026-12-23,final,31.6,0,13.2,2,0,7175,
+L6,2026-12-23,final,31.9,0,8.8,2,0,7150,
+L7,2026-12-23,final,32.1,0,15.0,2,0,7162,33905

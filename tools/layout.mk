@@ -1,10 +1,26 @@
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_WORK ?= $(abspath $(BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_INPUTS = flow/config.mk $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
+
+# Each stage's own scripts. The settings and the placement's scripts feed the
+# floorplan, so a change there runs every stage again.
+CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/reports.tcl
+ROUTE_INPUTS = flow/route.tcl
+FINAL_INPUTS = flow/final.tcl flow/reports.tcl
+VIEW_INPUTS = flow/abstract.tcl
+FLOW_INPUTS = flow/config.mk $(filter-out flow/picture.tcl $(CTS_INPUTS) $(ROUTE_INPUTS) \
+	$(FINAL_INPUTS) $(VIEW_INPUTS),$(wildcard flow/*.tcl))
+
+# The router's thread count is pinned, because detailed routing depends on it
+# and runs must repeat exactly.
+LAYOUT_THREADS = 8
+
+# The tree builder trades skew for slack unless it is bounded. The bound leaves
+# the specification's 80 ps room for routing and the macro pins.
+CTS_LIMITS = -max_skew 40
 
 # The OpenROAD flow scripts run with laypnr in place of openroad. Their stages
 # are called by the do- targets, which rebuild without asking, so the rules
@@ -13,26 +29,29 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(LAYOUT_THREADS) \
+	CTS_LIMITS="$(CTS_LIMITS)" \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC))
 
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 PLACED_PICTURE ?= runs/floorplan.png
+ROUTED_PICTURE ?= runs/layout.png
 
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
 	FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-.PHONY: floorplan place picture
+.PHONY: floorplan place cts route final views picture
 
 floorplan: $(FLOORPLAN_DEF)
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
-picture: $(PLACED_PICTURE)
+picture: $(PLACED_PICTURE) $(ROUTED_PICTURE)
 
 # The netlist and constraints go in as the flow's synthesis results, so its
 # own synthesis never runs.
@@ -59,3 +78,60 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DEF)
 $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	DEF_FILE=$(PLACED_DEF) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -no_init flow/picture.tcl
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	DEF_FILE=$(FINAL_DEF) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init flow/picture.tcl
+
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+cts: $(CTS_ODB)
+
+route: $(ROUTED_ODB)
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+$(CTS_ODB): $(PLACED_DEF) $(CTS_INPUTS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-cts
+
+$(ROUTED_ODB): $(CTS_ODB) $(ROUTE_INPUTS)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-route
+
+# The final report writes the DEF before it extracts parasitics, which drops
+# the router's patches, and then reports each corner on its own SPEF.
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(ROUTED_ODB) $(FINAL_INPUTS)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
+# HAND-OFF VIEWS
+# Each corner and mode is written in a session of its own. The timing views
+# come from a copy of the functional constraints without set_driving_cell,
+# which would otherwise be counted into every arc of the model.
+VIEWS_DIR = $(BUILD)/views
+VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc .v .gds)
+UNDRIVEN_SDC = $(FLOW_WORK)/objects/asap7/$(TOP)/base/func_undriven.sdc
+VIEW_SESSION = $(FLOW) run RUN_SCRIPT=$(abspath flow/abstract.tcl) VIEW_DIR=$(abspath $(VIEWS_DIR))
+
+views: $(VIEWS)
+
+$(VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_INPUTS) constraints/func.sdc constraints/shift.sdc
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(dir $(UNDRIVEN_SDC))
+	sed '/set_driving_cell/d' constraints/func.sdc > $(UNDRIVEN_SDC)
+	$(VIEW_SESSION) CORNERS=slow VIEW_MODE=func VIEW_SDC=$(abspath constraints/func.sdc) \
+		VIEW_KINDS="sdc lef" RUN_LOG_NAME_STEM=7_views_slow_func
+	$(VIEW_SESSION) CORNERS=slow VIEW_MODE=func VIEW_SDC=$(UNDRIVEN_SDC) \
+		VIEW_KINDS=liberty RUN_LOG_NAME_STEM=7_views_slow_liberty
+	$(VIEW_SESSION) CORNERS=fast VIEW_MODE=func VIEW_SDC=$(UNDRIVEN_SDC) \
+		VIEW_KINDS=liberty RUN_LOG_NAME_STEM=7_views_fast_liberty
+	$(VIEW_SESSION) CORNERS=slow VIEW_MODE=shift VIEW_SDC=$(abspath constraints/shift.sdc) \
+		VIEW_KINDS=sdc RUN_LOG_NAME_STEM=7_views_slow_shift
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds

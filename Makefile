@@ -14,6 +14,7 @@ all: place
 # SYNTHESIS, LAYOUT AND EQUIVALENCE RULES
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts them

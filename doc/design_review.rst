@@ -27,7 +27,7 @@ Bench runs are named by their ``+test`` argument.
        are expected at their index and checked. An error sets a sticky
        bit and every lane discards until the next markers.
      - ``markers`` (lost marker, extra marker, lane in reset),
-       ``resets``; the ingress model
+       ``resets_alone``; the ingress model
    * - DR-2
      - With a toggle for the configuration load, a ring reset alone after
        an odd number of loads flips it, the core loads an all-zero chain
@@ -43,7 +43,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Eight fraction bits, s at most 8, banks cleared after core reset
        and after each calibration.
-     - ``saturated``
+     - ``saturation``
    * - DR-4
      - A run field saturating at 31 loses phase on long runs, and a
        tone's prediction drifts into antiphase.
@@ -70,7 +70,7 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - Bank {p[0], p[9]}, word p[8:2], half p[1], so records one or three
        apart always use different banks.
-     - ``collisions``; the pattern-bank model
+     - ``banks``; the pattern-bank model
    * - DR-8
      - A timestamp taken from the counter in the cycle that ends at E0
        reads an exact 10-edge pipeline as 11.
@@ -114,7 +114,8 @@ Bench runs are named by their ``+test`` argument.
      - high
      - The mean square carries 12 fraction bits and is compared with the
        limit at the same scale.
-     - ``saturated`` (steady 30 LSB residual against a limit of 20 LSB)
+     - ``saturation`` (steady residual of about 30 LSB with k_rms = 10
+       and ms_limit = 400)
    * - DR-14
      - After a bank clear the first edge of each pattern is tested with no
        average removed, so a pattern with a large steady offset triggers
@@ -133,8 +134,8 @@ Bench runs are named by their ``+test`` argument.
      - Core reset is synchronized into the ring domain, where it withdraws
        the request and drops commands. After reset the core accepts a
        request only after it has seen the request low.
-     - ``reset_sweep`` (core reset 1 ns after a frame end, and in each
-       cycle of a handshake)
+     - ``resets_together`` (core reset 1 ns after a frame end, and all
+       resets in each cycle of a load and of a snapshot)
    * - DR-16
      - A core reset during a calibration leaves histogram counts in the
        tables, and records are then linearized with counts as centers.

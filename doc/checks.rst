@@ -1,0 +1,214 @@
+Project checks
+==============
+
+The sign-off command judges function, equivalence, crossings, timing, the
+layout and the decks. Five short checks of our own cover the targets that it
+does not measure: the Gray pointer buses, the clock trees, the SLVT share,
+unknown control outputs after reset, and the scan chains. The two timing
+checks are OpenROAD sessions, the SLVT share is a Python script and the two
+simulations run in the four-state simulator. ``tools/checks.mk`` holds the
+make rules, and every output and log goes to ``build/checks``.
+
+================ =============================== ============================ =======================
+target           script or bench                 input                        limit
+================ =============================== ============================ =======================
+``gray-bus``     ``scripts/gray_bus_report.tcl`` DEF, SPEF if given           800 ps, 150 ps spread
+``clock-report`` ``scripts/clock_report.tcl``    DEF, SPEF if given           350 ps, 80 ps skew
+``slvt-share``   ``scripts/slvt_share.py``       DEF or netlist               25% of instances
+``xcheck``       ``tests/xcheck_tb.sv``          RTL and netlists             no unknown output
+``scan-shift``   ``tests/scan_shift_tb.sv``      stitched netlist, chain list 16 chains, exact length
+================ =============================== ============================ =======================
+
+``make checks-placed`` runs all five on the placed design, with parasitics
+estimated from the placement. ``make checks`` runs them on the final layout
+with its SPEF and ``REQUIRE_TREE=1``. Each target also runs alone, and its
+inputs are make variables (``CHECK_DEF``, ``CHECK_SPEF`` or one
+``CHECK_SPEF_<corner>`` for each corner, ``SCAN_NETLIST``, ``CHAIN_REPORT``
+and ``XCHECK_NETLISTS``). The timing checks run one session per corner,
+slow (SS), typical (TT) and fast (FF), side by side. The macros have one
+timing view, which every corner uses, so their figures are estimates. The
+two simulations take a few seconds and the whole set about a minute.
+
+Gray-bus report
+---------------
+
+"Jitter-separation trigger: specification", section Clocks, resets and
+crossings, bounds each of the eight Gray pointer buses at 800 ps from
+launch flop to first synchronizer stage, with at most 150 ps of arrival
+spread across its bits.
+
+* The buses are found by query. Every flop whose name contains
+  ``sync_first`` is traced back to its startpoints, and a startpoint in
+  another clock domain whose name holds ``gray`` is a launch flop. The first
+  stages of one synchronizer form a bus.
+* A bit's delay runs from the launch flop's clock pin to the first stage's
+  D pin. The clock pin's time in the path report holds the launch edge and
+  the clock latency, and it is taken off, so the figure is the data path
+  alone.
+* The functional constraints are read, so their 5% derates apply. The late
+  delay of the worst bit is held to 800 ps. The spread is the latest late
+  arrival less the earliest early arrival across the bus.
+* The check fails on a miss, on a bus with fewer than six bits, and when
+  other than eight buses are found.
+
+Before the clock tree the clocks are ideal, and the report says so. Once a
+clock's port drives only buffers and inverters, that clock is propagated.
+
+Clock report
+------------
+
+Insertion and skew of ``core_clk`` and of each lane clock are held to
+350 ps and 80 ps at every corner. The ring clock is reported without a
+limit.
+
+* The sinks are the register clock pins of each clock and the macro clock
+  pins that it reaches (4,230 for ``core_clk``, of which 14 are macro pins,
+  and 76 for each lane clock).
+* Insertion is the rising clock arrival at each sink, counted from the
+  clock edge. It therefore holds the 15 to 20 ps of the BUFx4 port driver
+  that the constraints set. Skew is the largest insertion less the
+  smallest.
+* The derates are removed, because they belong to the timing checks and
+  not to the tree as built.
+* A clock without a tree is printed with ideal figures (0 ps) and is not
+  judged. With ``REQUIRE_TREE=1``, as ``make checks`` sets, it prints
+  ``NOT JUDGED`` and the check fails, because a check that cannot run
+  fails.
+
+Note that clock nets get estimated parasitics only once their clock is
+propagated. Both timing scripts therefore propagate the built clocks before
+they estimate, or a moved clock buffer would leave every figure unchanged.
+
+SLVT share
+----------
+
+The requirements allow SLVT cells (names ending ``_SL``) on at most 25% of
+the instances. The script counts every standard-cell instance of a DEF or
+a netlist by flavour. Macros, tap cells, fill and decap are left out, and
+their counts are printed.
+
+Four-state simulation
+---------------------
+
+``tests/xcheck_tb.sv`` instantiates ``jst`` and runs every clock (core
+1.0 ns, lanes 3.9992 ns and 4.0008 ns at four phases, ring 10 ns). Every
+reset is asserted at time 0 and held for exactly the minimum that
+"Interface of the jitter-separation trigger", section Resets, gives
+(50 ns for the core, 20 ns for the lanes and 40 ns for the ring). The
+lanes send idle words, and then frames that start on a marker at the same
+word index, so the ingress aligns. Three ring frames write ``peak_limit``,
+read the status register and carry the response out.
+
+From the third ring clock edge after the last reset input rises, when every
+reset synchronizer has released, the bench checks ``trig_valid``,
+``ring_frame_out`` and ``ring_data_out`` at every core and ring edge for
+2,000 core cycles, and ``trig_event`` whenever ``trig_valid`` is high. It
+runs on the RTL and on each netlist in ``XCHECK_NETLISTS`` (the synthesis
+netlist, and also the final one in ``make checks``), from unknown flop
+states and without cell timing. The macros use the models in ``sim/``.
+
+The kit models only its RVT cells. The make rule writes LVT and SLVT
+models into ``build/checks/cells`` by renaming the cells of the RVT models,
+and leaves out the second copy of the primitives. Nothing of the kit enters
+the repository.
+
+Scan shift simulation
+---------------------
+
+``tests/scan_shift_tb.sv`` runs the stitched netlist with ``scan_en`` high,
+every clock from one 100 MHz clock and every reset inactive, so the reset
+synchronizers shift like any other flop. The chain lengths come from the
+chain list that the stitching writes. A random pattern enters every
+``scan_in`` for the longest chain's length plus 64 bits.
+
+Each SDFH stage shifts through QN, so a chain of L flops shows a bit at
+``scan_out`` L shifts later, inverted when L is odd. The bench finds the
+delay at which each ``scan_out`` follows its ``scan_in``. It fails when a
+chain never follows, follows after another length than the reported one,
+or is missing from the list.
+
+Seen to fail
+------------
+
+We ran each check once on a bad input made in a scratch copy.
+
+============ ================================================= ======================================
+check        bad input                                         result
+============ ================================================= ======================================
+gray-bus     placed DEF with ``lanes[1].lane_rx.wptr_gray[2]`` spread 387 ps at slow, 255 ps at
+             moved to the north-east corner of the die         typical and 186 ps at fast, exit 1
+gray-bus     placed DEF with that flop renamed, so that        bus of 5 bits, exit 1
+             ``gray`` leaves its name
+clock-report DEF after a trial clock tree, with one leaf       insertion 651 ps and skew 445 ps
+             buffer of ``core_clk`` moved to the north-west    at slow, exit 1
+             corner
+clock-report placed DEF with ``REQUIRE_TREE=1``                ``NOT JUDGED`` for five clocks, exit 1
+slvt-share   placed DEF with every LVT cell renamed to SLVT    35.2%, exit 1
+xcheck       RTL with the reset of the ring stop's chain       671 edges with ``ring_data_out``
+             removed                                           unknown, exit 1
+scan-shift   placed netlist with the SI pins of flops 100      chain 5 follows after 283 shifts,
+             and 200 of chain 5 swapped                        not 383, exit 1
+scan-shift   chain list with one line of chain 4 removed       chain 4 reported 86 flops, follows
+                                                               after 87, exit 1
+============ ================================================= ======================================
+
+Latest figures
+--------------
+
+The figures below come from ``make checks`` on the final layout with five
+trackers and its extracted SPEF, and from ``make checks-placed`` on the
+placed design of the same run. All five checks passed on both.
+
+Gray buses on the final layout at the slow corner:
+
+================================== ===================== ======= ======== =========
+bus                                clocks                late ps early ps spread ps
+================================== ===================== ======= ======== =========
+ingress.lanes[0].wptr_synchronizer lane_clk0 to core_clk 227.7   163.9    63.8
+ingress.lanes[1].wptr_synchronizer lane_clk1 to core_clk 229.0   134.6    94.4
+ingress.lanes[2].wptr_synchronizer lane_clk2 to core_clk 208.2   129.7    78.5
+ingress.lanes[3].wptr_synchronizer lane_clk3 to core_clk 239.5   138.2    101.4
+lanes[0].lane_rx.rptr_synchronizer core_clk to lane_clk0 162.9   119.7    43.2
+lanes[1].lane_rx.rptr_synchronizer core_clk to lane_clk1 167.9   128.4    39.6
+lanes[2].lane_rx.rptr_synchronizer core_clk to lane_clk2 163.2   129.6    33.6
+lanes[3].lane_rx.rptr_synchronizer core_clk to lane_clk3 162.0   124.1    37.9
+================================== ===================== ======= ======== =========
+
+The worst bus is the same at the other corners, with 155.7 ps and 63.0 ps
+of spread at typical and 109.0 ps and 42.3 ps at fast. On the placed
+design with ideal clocks the slow corner gave 237.4 ps and 104.4 ps.
+
+Largest insertion and skew on the final layout, in ps:
+
+========= ======== ========= =========== ============ ======== =========
+clock     slow max slow skew typical max typical skew fast max fast skew
+========= ======== ========= =========== ============ ======== =========
+core_clk  185.2    45.6      140.9       36.9         117.9    34.5
+lane_clk0 99.6     22.5      72.4        18.6         60.5     19.5
+lane_clk1 84.8     12.2      61.3        10.1         48.9     9.4
+lane_clk2 72.2     6.1       52.2        4.5          42.0     4.2
+lane_clk3 75.6     8.7       55.0        6.4          44.4     6.2
+ring_clk  70.1     5.2       51.0        4.0          41.1     3.3
+========= ======== ========= =========== ============ ======== =========
+
+Other results:
+
+* The SLVT share is 11.2% of 33,895 standard-cell instances in the final
+  layout (9.8% of 31,274 after placement).
+* The four-state check found no unknown control output at any of its 2,201
+  edges, on the RTL, the synthesis netlist and the final netlist.
+* All 16 chains shift at their reported lengths (75 on each lane, 87 on
+  the ring, 383 on ten core chains and 376 on the last) in the placed and
+  the final netlists.
+
+Limits of the checks
+--------------------
+
+* The final layout has one SPEF, and every corner reads it.
+* ``trig_valid`` stays low in the four-state run, because nothing is
+  processed before a calibration, which takes far longer than the run. So
+  ``trig_event`` is never sampled there. The self-checking testbench covers
+  the event record.
+* The four-state run uses one reset order (all asserted together and each
+  released at its minimum length) and one seed.
+* The scan shift checks shifting only. Capture is not simulated.

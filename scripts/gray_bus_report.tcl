@@ -1,0 +1,192 @@
+# LIMITS
+set delay_limit 800.0
+set spread_limit 150.0
+set minimum_bits 6
+set expected_buses 8
+
+# OUTPUT
+set corner $::env(CORNER)
+set report_stream [open $::env(REPORT_FILE) w]
+set failures 0
+
+proc report { line } {
+  puts $line
+  puts $::report_stream $line
+}
+
+proc fail { message } {
+  report "FAIL $message"
+  incr ::failures
+}
+
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavour [dict get {slow SS typical TT fast FF} $corner]
+set macros {fakeregfile_32x46 fakeram7_256x32 fakeregfile_128x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach vt {LVT RVT SLVT} {
+  dict for {group release} $releases {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_$release
+  }
+}
+# The macros have a single view, used at every corner
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# DESIGN
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# CLOCKS
+# A clock whose port drives only buffers and inverters has a tree, and is
+# propagated. Before the tree the clocks stay ideal.
+set trees {}
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set net [[$block findBTerm $port] getNet]
+  set buffered 1
+  foreach term [$net getITerms] {
+    if { [$term isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]] } {
+      set buffered 0
+    }
+  }
+  if { $buffered } {
+    set_propagated_clock $clock
+    lappend trees [get_name $clock]
+  }
+}
+
+# PARASITICS
+# Clock nets are estimated only once their clocks are propagated.
+if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" } {
+  read_spef $::env(SPEF_FILE)
+  report_parasitic_annotation
+  set parasitics "extracted ([file tail $::env(SPEF_FILE)])"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# BUSES
+# A bus is the set of first synchronizer stages of one synchronizer whose
+# launch flops, in another clock domain, hold a Gray pointer.
+set buses [dict create]
+foreach first [get_cells *sync_first*] {
+  set data_pin [get_pins -of_objects $first -filter "lib_pin_name==D"]
+  set capture_clock [get_name [lindex [get_property [get_pins -of_objects $first -filter "lib_pin_name==CLK"] clocks] 0]]
+  set launches {}
+  foreach path [find_timing_paths -to $data_pin -path_delay max -unconstrained \
+                  -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    set start_clock [get_property $path startpoint_clock]
+    if { $start_clock in {"" NULL} || [get_name $start_clock] eq $capture_clock } {
+      continue
+    }
+    set launch [get_cells -of_objects [get_property $path startpoint]]
+    if { [string match *gray* [get_full_name $launch]] } {
+      lappend launches [list $launch [get_name $start_clock]]
+    }
+  }
+  set launches [lsort -unique $launches]
+  if { [llength $launches] == 0 } {
+    continue
+  }
+  regexp {^(.*)\.sync_first} [get_full_name $first] -> synchronizer
+  if { [llength $launches] > 1 } {
+    fail "$synchronizer: [get_full_name $first] is reached from [llength $launches] Gray flops"
+  }
+  lassign [lindex $launches 0] launch launch_clock
+  dict lappend buses $synchronizer [list $launch $first $launch_clock $capture_clock]
+}
+
+# DELAYS
+# A bit's delay runs from the launch flop's clock pin to the first stage's D
+# pin. The clock pin's time in the path report holds the launch edge and the
+# clock latency, and both are taken off.
+proc data_delay { clock_pin data_pin min_max } {
+  sta::with_output_to_variable text [list report_checks -from $clock_pin -to $data_pin \
+    -path_delay $min_max -unconstrained -format full_clock_expanded -digits 2]
+  set launch ""
+  set arrival ""
+  foreach line [split $text \n] {
+    if { $launch eq "" && [regexp {^\s*\S+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s} $line -> time pin]
+         && $pin eq [get_full_name $clock_pin] } {
+      set launch $time
+    }
+    if { $arrival eq "" && [regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time] } {
+      set arrival $time
+    }
+  }
+  if { $launch eq "" || $arrival eq "" } {
+    error "no $min_max path from [get_full_name $clock_pin] to [get_full_name $data_pin]"
+  }
+  return [expr { $arrival - $launch }]
+}
+
+# REPORT
+report "Gray-bus report, corner $corner ($flavour), parasitics $parasitics"
+if { [llength $trees] > 0 } {
+  report "Propagated clocks: [join $trees {, }]"
+} else {
+  report "No clock tree yet: every clock is ideal."
+}
+report [format "%-40s %-22s %4s %9s %9s %9s  %s" bus clocks bits "late ps" "early ps" "spread ps" result]
+dict for {synchronizer bits} $buses {
+  set latest ""
+  set earliest ""
+  set worst_bit ""
+  foreach bit $bits {
+    lassign $bit launch first launch_clock capture_clock
+    set clock_pin [get_pins -of_objects $launch -filter "lib_pin_name==CLK"]
+    set data_pin [get_pins -of_objects $first -filter "lib_pin_name==D"]
+    set late [data_delay $clock_pin $data_pin max]
+    set early [data_delay $clock_pin $data_pin min]
+    puts [format "  bit %s late %.1f early %.1f" [get_full_name $first] $late $early]
+    if { $latest eq "" || $late > $latest } {
+      set latest $late
+      set worst_bit [get_full_name $first]
+    }
+    if { $earliest eq "" || $early < $earliest } {
+      set earliest $early
+    }
+  }
+
+  # The spread is the latest late arrival less the earliest early arrival
+  set spread [expr { $latest - $earliest }]
+  set misses {}
+  if { [llength $bits] < $minimum_bits } {
+    lappend misses "$synchronizer: [llength $bits] bits found, fewer than $minimum_bits"
+  }
+  if { $latest > $delay_limit } {
+    lappend misses [format "%s: %s arrives %.0f ps after launch, over %.0f ps" \
+                      $synchronizer $worst_bit $latest $delay_limit]
+  }
+  if { $spread > $spread_limit } {
+    lappend misses [format "%s: arrivals spread over %.0f ps, over %.0f ps" $synchronizer $spread $spread_limit]
+  }
+  report [format "%-40s %-22s %4d %9.1f %9.1f %9.1f  %s" $synchronizer "$launch_clock -> $capture_clock" \
+            [llength $bits] $latest $earliest $spread [expr { [llength $misses] > 0 ? "FAIL" : "pass" }]]
+  foreach miss $misses {
+    fail $miss
+  }
+}
+if { [dict size $buses] != $expected_buses } {
+  fail "[dict size $buses] Gray buses found, not $expected_buses"
+}
+
+if { $failures > 0 } {
+  report "Gray-bus report at $corner: $failures failures"
+  close $report_stream
+  exit 1
+}
+report "Gray-bus report at $corner: every bus within [expr { int($delay_limit) }] ps and [expr { int($spread_limit) }] ps"
+close $report_stream

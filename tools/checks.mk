@@ -1,0 +1,134 @@
+# PROJECT CHECKS
+# The checks that sign-off does not make. checks-placed runs them on the placed
+# design, and checks on the final layout, where a clock without a tree fails.
+# The placed and final views are named by the layout rules, included first.
+CHECKS_DIR = $(BUILD)/checks
+CHECK_CORNERS = slow typical fast
+CHECK_SDC ?= constraints/func.sdc
+CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+# Inputs of the single checks, the placed design unless given. An empty
+# CHECK_SPEF means parasitics estimated from the placement, and a corner
+# takes its own SPEF where CHECK_SPEF_<corner> is set.
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_SPEF ?=
+CHECK_SPEF_slow ?= $(CHECK_SPEF)
+CHECK_SPEF_typical ?= $(CHECK_SPEF)
+CHECK_SPEF_fast ?= $(CHECK_SPEF)
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+XCHECK_NETLISTS ?= $(SYNTH_NETLIST)
+REQUIRE_TREE ?= 0
+
+CHECK_SESSION = openroad -exit -no_splash -no_init
+
+.PHONY: checks checks-placed gray-bus clock-report slvt-share xcheck scan-shift
+
+# Every check runs, and the summary line counts them.
+CHECK_STEPS := gray-bus clock-report slvt-share xcheck scan-shift
+
+checks-placed:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "checks: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		if $(MAKE) --no-print-directory $$step REQUIRE_TREE=1 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+			SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"; then \
+			passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "checks: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# GRAY BUSES AND CLOCK TREES
+# One timing session per corner, the three side by side. Each writes its
+# table to a report and its whole log beside it.
+gray-bus: CHECK_NAME = gray_bus
+gray-bus: CHECK_SCRIPT = scripts/gray_bus_report.tcl
+clock-report: CHECK_NAME = clock_report
+clock-report: CHECK_SCRIPT = scripts/clock_report.tcl
+
+gray-bus clock-report: | $(CHECKS_DIR)
+	@sessions=""; \
+	for corner in $(CHECK_CORNERS); do \
+		case $$corner in \
+			slow) spef="$(CHECK_SPEF_slow)" ;; \
+			typical) spef="$(CHECK_SPEF_typical)" ;; \
+			fast) spef="$(CHECK_SPEF_fast)" ;; \
+		esac; \
+		rm -f $(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt; \
+		CORNER=$$corner DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC) SPEF_FILE=$$spef \
+			REQUIRE_TREE=$(REQUIRE_TREE) REPORT_FILE=$(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt \
+			$(CHECK_SESSION) $(CHECK_SCRIPT) > $(CHECKS_DIR)/$(CHECK_NAME)_$$corner.log 2>&1 & \
+		sessions="$$sessions $$!"; \
+	done; \
+	status=0; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in $(CHECK_CORNERS); do \
+		report=$(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt; \
+		if [ -s $$report ]; then cat $$report; \
+		else echo "FAIL $@ did not run at $$corner, see $(CHECKS_DIR)/$(CHECK_NAME)_$$corner.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# SLVT SHARE
+slvt-share: | $(CHECKS_DIR)
+	python3 scripts/slvt_share.py $(CHECK_DEF) | tee $(CHECKS_DIR)/slvt_share.txt
+
+# CELL MODELS
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so their models are the RVT ones renamed, without the second
+# copy of the primitives that the INVBUF file defines.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := $(filter-out %/dff.v,$(wildcard $(CELL_MODEL_DIR)/*.v))
+CELL_MODELS = $(CHECKS_DIR)/cells/models.f
+MACRO_MODELS = $(foreach macro,$(DESIGN_MACROS),sim/$(macro).v)
+
+$(CELL_MODELS): $(CELL_MODEL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+		for file in $(CELL_MODEL_FILES); do \
+			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+				$$file > $(@D)/$${flavour}_$$(basename $$file); \
+		done; \
+	done
+	for file in $(CELL_MODEL_FILES) $(@D)/*_*.v; do echo "-v $$(realpath $$file)"; done > $@
+
+# FOUR-STATE SIMULATION
+# The RTL, then each netlist with the cell models and without their timing.
+SIMULATE = poppy sim --timescale 1ns/1ps --seed 1
+
+xcheck: $(CELL_MODELS) | $(CHECKS_DIR)
+	@status=0; \
+	echo "xcheck: RTL"; \
+	$(SIMULATE) $(DESIGN_FILES) $(MACRO_MODELS) -f $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+		> $(CHECKS_DIR)/xcheck_rtl.log 2>&1 || status=1; \
+	grep -E '^(UNKNOWN|Four-state|xcheck|ERROR)|error:' $(CHECKS_DIR)/xcheck_rtl.log || true; \
+	for netlist in $(XCHECK_NETLISTS); do \
+		log=$(CHECKS_DIR)/xcheck_$$(basename $$netlist .v).log; \
+		echo "xcheck: $$netlist"; \
+		$(SIMULATE) -nospecify $$netlist $(MACRO_MODELS) -f $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+			> $$log 2>&1 || status=1; \
+		grep -E '^(UNKNOWN|Four-state|xcheck|ERROR)|error:' $$log || true; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT SIMULATION
+scan-shift: $(CELL_MODELS) | $(CHECKS_DIR)
+	@status=0; \
+	echo "scan-shift: $(SCAN_NETLIST) with $(CHAIN_REPORT)"; \
+	$(SIMULATE) -nospecify $(SCAN_NETLIST) $(MACRO_MODELS) -f $(CELL_MODELS) tests/scan_shift_tb.sv \
+		--top scan_shift_tb +chains=$(CHAIN_REPORT) > $(CHECKS_DIR)/scan_shift.log 2>&1 || status=1; \
+	grep -E '^(chain|FAIL|Scan shift|ERROR)|error:' $(CHECKS_DIR)/scan_shift.log || true; \
+	exit $$status

@@ -7,7 +7,7 @@ BUILD := build
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci bench early check-floorplan model clean
+.PHONY: all test ci bench early check-floorplan signoff model clean
 
 all: place
 
@@ -39,6 +39,12 @@ early: place
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN)
+
+# FULL SIGN-OFF (outside CI)
+# From a clean checkout this rebuilds synthesis, the layout to GDS, the views
+# and the own checks, then runs the sign-off command on the result.
+signoff: final views checks
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 # PROTOCOL MODELS (outside CI)
 model:

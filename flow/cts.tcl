@@ -1,3 +1,14 @@
+# LANE ZONES
+# The lane regions steer global placement only. The tree, repair and hold
+# buffers come later and may sit anywhere, and a region left in the database
+# would also bind them, so the regions and their groups are removed here.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at about 51 ohm/um, while the trunks run
 # on M5 at 19, so the tree is sized from M5.

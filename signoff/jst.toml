@@ -49,3 +49,47 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ingress.rptr_gray", "lanes[*].lane_rx.wptr_gray"]
+reason = "Gray pointers of the lane buffers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_regs.load_ack", "cfg_regs.snap_ack", "ring_stop.load_req", "ring_stop.snap_req"]
+reason = "four-phase request and acknowledge of the load and snapshot handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_stop.command_data", "ring_stop.command_address"]
+to = ["cfg_regs.data", "cfg_regs.address"]
+reason = "command held stable while the load or snapshot request is high; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_regs.response"]
+to = ["ring_stop.chain"]
+reason = "read response held stable while the snapshot acknowledge is high; loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["core_reset_sync.sync_first", "core_ring_reset_sync.sync_first", "lanes[*].core_lane_reset_sync.sync_first"]
+reason = "core reset input, synchronized into the core, ring and lane domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n*"]
+to = ["lanes[*].lane_core_reset_sync.sync_first", "lanes[*].lane_reset_sync.sync_first"]
+reason = "lane reset inputs, synchronized into their lane domain and into the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.sync_first"]
+reason = "ring reset input, synchronized into the ring domain"

@@ -85,16 +85,27 @@ leave an empty cycle. The merged record register holds the fields of the
 lane word and the merge timestamp (below).
 
 Alignment
-  After reset and after any ingress error the reader discards words on
-  every lane until a marker is at the head of each lane. A lane that has
-  its marker waits for the others. If every lane does not hold its marker
-  within 56 core cycles (14 words) of the first, the waiting markers are
-  discarded, the timeout bit is set and the search goes on. When all four
-  hold their marker the reader waits four more rounds, so that the
-  smallest fill starts inside the window below, and then takes the four
-  markers in one round. The ingress is then aligned. The marker round
-  raises ``rec_marker`` and, when it aligns, the alignment pulse, both in
-  the cycle of lane 3's marker.
+  After reset and after any ingress error the reader searches. On each
+  lane whose head is not a marker it discards words, two in every three
+  core cycles while the lane holds words. A lane that has its marker at
+  the head waits for the others. The wait ends without alignment at the
+  first of these:
+
+  * 56 core cycles (14 words) pass after the first marker reaches its
+    head without all four lanes holding their markers;
+  * a lane that holds its marker has a fill of 28 words or more (the fill
+    as defined under Drift).
+
+  The waiting markers are then discarded, the timeout bit is set and the
+  search goes on. When all four hold their marker the reader waits four
+  more rounds, so that the smallest fill starts inside the window below,
+  and then takes the four markers in one round. The fill limit of 28
+  words also holds in the cycle in which the fourth marker reaches its
+  head and during the four rounds, and reaching it there discards the
+  four markers and sets the timeout bit in the same way. If the limit is
+  not reached, the ingress is aligned. The marker round raises
+  ``rec_marker`` and, when it aligns, the alignment pulse, both in the
+  cycle of lane 3's marker.
 
 Drift
   In the round after the marker round the reader deals with the idle
@@ -103,8 +114,9 @@ Drift
   writer by the synchronizer, less words taken) and uses the smallest.
   Above 8 words it drops the idles, so the first records follow in the
   round after the marker round. Below 4 it leaves one empty round before
-  the idle round. Otherwise it takes the idles in one round. The decision is the same for all lanes. The status counters
-  ``drops`` and ``repeats`` count these.
+  the idle round. Otherwise it takes the idles in one round. The
+  decision is the same for all lanes. The status counters ``drops`` and
+  ``repeats`` count these.
 
 Checks
   Once aligned, the reader expects every lane's marker at word 0 of each
@@ -115,10 +127,13 @@ Checks
   checked in the round that aligns), an empty buffer at a lane's turn sets
   the empty bit, and a lane reset sets its lane-reset bit. A word that
   fails a check is discarded. One fault can set more than one bit: a lost
-  marker also lets the other lanes' waiting markers time out, and a lane
-  reset can also set that lane's out-of-place, tag or empty bit. The ingress then leaves the aligned state and realigns at
-  the next markers, discarding every word until then, so no buffer can
-  overflow. The records lost are those from the error to the next marker.
+  marker also ends the other lanes' wait at the timeout or the fill
+  limit, and a lane reset can also set that lane's out-of-place, tag or
+  empty bit. The ingress then leaves the aligned state and realigns at the
+  next markers, discarding every word until then. The records lost are
+  those from the error to the next marker. Because no lane holds its
+  marker beyond a fill of 28 words, no buffer can overflow (the
+  specification derives the limit).
 
 Merge timestamp
   core_clk rising edges are numbered from the first edge at which
@@ -177,7 +192,9 @@ Pattern average
 
   The entries are cleared (avg 0, cnt 0) after core reset and at the end
   of each calibration. The order of updates is the record order, so two
-  records of the same pattern in consecutive cycles see each other.
+  records of the same pattern in consecutive cycles see each other. When
+  several earlier records of the pattern are still in the pipeline, the
+  update starts from the result of the nearest one.
 
 Tone trackers
   Tracker t has a 20-bit phase ``ph``, cleared by core reset and by the
@@ -413,5 +430,9 @@ core reset during a ring handshake          request withdrawn, no load, overrun 
 ring reset during a load                    load completes with the frame's data or
                                             not at all
 lane reset or lane error during traffic     all lanes discard until the next markers
+lost marker or lane reset at a marker round the other lanes wait until the timeout or
+                                            the fill limit, then discard as above
+fill limit reached as the fourth marker     the four markers are discarded, timeout bit
+arrives or during the settling              set, the search goes on
 error_clear together with a new error       the new error stays set
 =========================================== ==========================================

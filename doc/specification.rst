@@ -122,6 +122,41 @@ calibration it holds the 16-bit count. A bank half holds ``avg`` in bits
 [19:0] and ``cnt`` in bits [31:20], and a write sets one half through the
 write mask.
 
+Lane buffer fill
+  A lane that holds its marker at the head is not read, so its read
+  pointer stands still and its fill only grows. The reader therefore ends
+  the marker wait and the settling at a fill of 28 words as seen in the
+  core domain, as it does at a timeout. We set the limit from these
+  bounds:
+
+  * A word is refused only when the writer sees 32 words in the macro.
+    While the marker waits, the writer's view of the read pointer is
+    exact, and the reader's two head registers hold the marker and the
+    next word outside the macro.
+  * The fill seen in the core lags the writer by less than one lane period
+    (a crossing of at most 0.8 ns and two core cycles, against 3.9992 ns),
+    so the lane holds at most one word more than is seen.
+  * When the limit ends a wait, the markers are taken in that cycle and
+    the lane then drains at two words in three core cycles. The writer
+    sees the read pointer move up to three lane periods later, so up to
+    three more words arrive first. The writer then sees at most
+    28 + 1 + 3 - 2 = 30 words in the macro.
+  * When the settling ends below the limit, the fill seen is at most 27.
+    The marker round takes the lane's marker within four cycles, in which
+    one more word can arrive, so the lane holds at most 29 words. The
+    reader then takes one word a round, the head registers hold two and
+    the writer's view of the read pointer lags by up to three, so the
+    writer sees at most 29 - 2 + 3 = 30 words in the macro.
+  * A good alignment must stay below the limit. Its highest fill comes
+    when an error hits the last word of a frame while the smallest fill is
+    at the top of its window. The leading lane then holds
+    8 + 1 + 1 + 12 = 22 words (window, drift, synchronizer and skew), and
+    the four settling rounds raise it to 26.
+
+  Any limit from 27 to 30 meets these bounds, and 28 leaves two words on
+  each side. With the 14-word timeout alone, a fault at a marker round let
+  the waiting lanes reach 22 + 14 = 36 words.
+
 Histogram spacing
   A table read is issued in one cycle and the incremented word written
   back in the next. Counting every other edge record leaves the write

@@ -26,6 +26,8 @@ module jst_ingress
   output logic [15:0]  repeats
 );
 
+  localparam int FILL_WAIT_LIMIT = 28;   // words, as the core sees the fill
+
   typedef enum logic [1:0] {
     SEARCH,
     START,
@@ -125,6 +127,7 @@ module jst_ingress
   logic [3:0] head_marker;
   logic [3:0] fill_high;
   logic [3:0] fill_low;
+  logic [3:0] fill_limit;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -133,6 +136,7 @@ module jst_ingress
       head_marker[lane]  = head_valid[lane] && head[lane].word_type == TYPE_MARKER;
       fill_high[lane]    = fill[lane] > 6'(FILL_DROP_ABOVE);
       fill_low[lane]     = fill[lane] < 6'(FILL_REPEAT_BELOW);
+      fill_limit[lane]   = fill[lane] >= 6'(FILL_WAIT_LIMIT);
     end
   end
 
@@ -140,12 +144,19 @@ module jst_ingress
   logic lane_reset_seen;
   logic all_markers;
   logic any_marker;
+  logic wait_timeout;
+  logic wait_full;
   logic wait_expired;
 
   assign lane_reset_seen = |lane_rst;
   assign all_markers     = &head_marker;
   assign any_marker      = |head_marker;
-  assign wait_expired    = state == SEARCH && any_marker && !all_markers && wait_count == 6'(MARKER_WAIT_CYCLES - 1);
+  assign wait_timeout    = state == SEARCH && any_marker && !all_markers && wait_count == 6'(MARKER_WAIT_CYCLES - 1);
+
+  // End the wait and the settling at the fill limit, as at a timeout, because a
+  // lane that holds its marker is not read and must still absorb the settling.
+  assign wait_full    = (state == SEARCH || state == START) && |(head_marker & fill_limit);
+  assign wait_expired = wait_timeout || wait_full;
 
   // ROUND KIND
   logic       marker_round;
@@ -195,7 +206,7 @@ module jst_ingress
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       pop_count[lane] = 2'd0;
-      if (state == SEARCH && head_valid[lane] && (!head_marker[lane] || wait_expired))
+      if (head_valid[lane] && ((state == SEARCH && !head_marker[lane]) || wait_expired))
         pop_count[lane] = 2'd1;
       if (turn_check && phase == 2'(lane)) begin
         if (turn_taken && drop_round)
@@ -213,10 +224,10 @@ module jst_ingress
     end else begin
       case (state)
         SEARCH:
-          if (all_markers && !lane_reset_seen)
+          if (all_markers && !lane_reset_seen && !wait_expired)
             state <= START;
         START:
-          if (lane_reset_seen)
+          if (lane_reset_seen || wait_expired)
             state <= SEARCH;
           else if (wait_count == 6'(START_CYCLES - 1))
             state <= MERGE;
@@ -244,7 +255,7 @@ module jst_ingress
   always_ff @(posedge clk) begin
     if (rst)
       wait_count <= '0;
-    else if (state == START || (state == SEARCH && any_marker && !all_markers && !wait_expired))
+    else if (!wait_expired && (state == START || (state == SEARCH && any_marker && !all_markers)))
       wait_count <= wait_count + 6'd1;
     else
       wait_count <= '0;

@@ -122,6 +122,13 @@ module jst_tb;
     int inject_left;
     int inject_countdown;
 
+    // Edges given by run and polarity, taken ahead of the bit source. Their
+    // polarity need not alternate, and each gets a wide random jitter so that
+    // an update from a stale entry shows in the residual.
+    int script_runs[$];
+    bit script_polarities[$];
+    real script_jitter;
+
     function new(longint unsigned seed);
       random = new(seed);
       data_interpolator = new(random, 480, 0.45, 97);
@@ -156,6 +163,12 @@ module jst_tb;
       inject_spacing = 0;
       inject_left = 0;
       inject_countdown = 0;
+      script_jitter = 0.0;
+    endfunction
+
+    function void script_edge(int run, bit polarity);
+      script_runs.push_back(run);
+      script_polarities.push_back(polarity);
     endfunction
 
     function void add_tone(real amplitude, int fcw, real phase);
@@ -244,6 +257,7 @@ module jst_tb;
       int run;
       int shift;
       bit polarity;
+      bit scripted;
       real jitter;
       real data_time;
       real whole;
@@ -252,10 +266,16 @@ module jst_tb;
       int fine_ref;
 
       // Bits since the last edge
-      run = next_run();
-      polarity = !level;
+      scripted = script_runs.size() > 0;
+      if (scripted) begin
+        run = script_runs.pop_front();
+        polarity = script_polarities.pop_front();
+      end else begin
+        run = next_run();
+        polarity = !level;
+      end
       shift = run < 10 ? run : 10;
-      history = ((history << shift) | (level ? ((1 << shift) - 1) : 0)) & 1023;
+      history = ((history << shift) | (!polarity ? ((1 << shift) - 1) : 0)) & 1023;
       bit_index += run;
       level = polarity;
 
@@ -264,6 +284,7 @@ module jst_tb;
       whole = $floor(ref_time);
       ref_time -= whole;
       jitter = ddj(history, polarity) + tone_sum() + rj_sigma * random.gaussian();
+      if (scripted) jitter += script_jitter * (2.0 * random.uniform() - 1.0);
       data_time = ref_time + jitter;
       coarse = $rtoi($floor(data_time));
       fine_ref = ref_interpolator.code(1.0 - ref_time);
@@ -621,6 +642,10 @@ module jst_tb;
   longint same_pattern_at[5] = '{0, 0, 0, 0, 0};
   longint neighbour_at[5] = '{0, 0, 0, 0, 0};
   longint pair_seen = 0;
+  longint forward_from[4] = '{0, 0, 0, 0};      // records whose nearest pending update is 1, 2 or 3 records ahead
+  longint forward_choices = 0;                   // records with more than one pending update of their pattern
+  longint half_pairs = 0;
+  longint mapping_pairs = 0;
   longint long_runs_seen = 0;
 
   // Throughput window
@@ -760,6 +785,8 @@ module jst_tb;
     bit match_moved;
     bit take_moved;
     longint gap;
+    int pending;
+    int pending_count;
 
     item = items[0];
     stay = model.evaluate(item.word, 1, active);
@@ -820,6 +847,21 @@ module jst_tb;
         if ((recent_patterns[d - 1] ^ chosen.pattern) == 1) neighbour_at[d]++;
       end
       if (recent_patterns[2] == 'h1EF && chosen.pattern == 'h1EE) pair_seen++;
+      if (recent_patterns[2] == 'h003 && chosen.pattern == 'h001) half_pairs++;
+      if (recent_patterns[2] == 'h301 && chosen.pattern == 'h300) mapping_pairs++;
+
+      // Records of one frame merge in consecutive cycles, so the index
+      // tells whether an earlier record is still in the pipeline
+      pending = 0;
+      pending_count = 0;
+      for (int d = 3; d >= 1; d--) begin
+        if (item.index >= d && recent_patterns[d - 1] == chosen.pattern) begin
+          pending = d;
+          pending_count++;
+        end
+      end
+      if (pending > 0) forward_from[pending]++;
+      if (pending_count > 1) forward_choices++;
       for (int d = 3; d > 0; d--) recent_patterns[d] = recent_patterns[d - 1];
       recent_patterns[0] = chosen.pattern;
     end
@@ -1167,6 +1209,22 @@ module jst_tb;
     lane_rst_n[lane] = 1;
   endtask
 
+  // A reset of the given lane that the reader sees in the marker round of
+  // the given frame, no later than lane 1's turn. Records of one frame
+  // merge one a cycle, so the round follows from the merge edge of any
+  // record of the frame before, and the reset synchronizer takes two to
+  // three cycles.
+  task automatic lane_reset_at_marker_round(int lane, int frame, real length_ns);
+    longint turn_edge;
+    while (!(last_valid && last_frame == frame - 1 && last_index >= FRAME_RECORDS - 400)) @(negedge core_clk);
+    turn_edge = last_merge + FRAME_RECORDS - last_index;
+    while (core_edge < turn_edge - 3) @(negedge core_clk);
+    #(period_ns / 4.0);
+    lane_rst_n[lane] = 0;
+    #(length_ns * period_ns);
+    lane_rst_n[lane] = 1;
+  endtask
+
   // Moves to the given word of this frame, or of the next one when this
   // frame is already past it
   task automatic next_position(int position);
@@ -1229,6 +1287,7 @@ module jst_tb;
     bit [31:0] value;
     longint drops_before;
     longint repeats_before;
+    fault_t fault;
     plan = all_trigger_plan();
     for (int lane = 0; lane < 4; lane++) lane_period[lane] = 4.0 * period_ns * (1.0 - ppm * 1.0e-6);
     skew = '{0, 12, 5, 9};
@@ -1256,6 +1315,32 @@ module jst_tb;
     if (realigns_seen != 0 || records_lost != 0)
       fail($sformatf("%0d realignments and %0d records lost with skew alone", realigns_seen, records_lost));
     $display("adjust 0x%08h, drops seen %0d, repeats seen %0d", adjust_end, drops_seen, repeats_seen);
+
+    // Reset of lane 1, the latest lane, that the reader sees at a marker
+    // round, and an extra marker 18 words into lane 1's frame, which arrives
+    // after the release. Lane 0 holds its marker from a fill of about 20
+    // words, at the top of the window when the lanes are fast, so it reaches
+    // the fill limit before the extra marker comes. A pairing at that fill
+    // would overflow its buffer in the settling rounds.
+    fault.lane = 1;
+    fault.word_index = longint'(resume + 4) * FRAME_WORDS + 18;
+    fault.word = marker_word();
+    faults.push_back(fault);
+    allow_loss(longint'(resume + 4) * FRAME_WORDS - 4, resume + 5);
+    lane_reset_at_marker_round(1, resume + 4, 20.0);
+    wait_word(resume + 5, 800);
+    if (realigns_seen != 1) fail("no realignment after a lane reset at a marker round");
+    expect_errors((32'h1 << 10) | (32'h1 << 8), 32'hDD, value);
+    clear_errors();
+
+    // The same reset without the extra marker
+    allow_loss(longint'(resume + 6) * FRAME_WORDS - 4, resume + 7);
+    lane_reset_at_marker_round(1, resume + 6, 20.0);
+    wait_word(resume + 7, 800);
+    if (realigns_seen != 2) fail("no realignment after a lane reset at a marker round");
+    expect_errors((32'h1 << 10) | (32'h1 << 8), 32'hDD, value);
+    clear_errors();
+    drain();
   endtask
 
   // EACH RESET ALONE
@@ -1496,13 +1581,71 @@ module jst_tb;
     wait_word(resume, 3500);
     source.mode = SOURCE_PRBS;
     wait_word(resume + 1, 200);
+
+    // Records that break the polarity alternation. A run of ten or more
+    // gives pattern 0 or 1023 whatever came before, so repeats one and three
+    // records apart need no long history, and a record can have up to three
+    // pending updates of its pattern, of which it must take the nearest.
+    source.mode = SOURCE_RANDOM;
+    source.script_jitter = 0.3;
+    for (int repeat_count = 0; repeat_count < 48; repeat_count++) begin
+      wait_word(resume + 1, 300 + 16 * repeat_count);
+
+      // Same pattern one record apart
+      source.script_edge(12, 1);
+      source.script_edge(12, 1);
+
+      // Same pattern three records apart only
+      source.script_edge(12, 1);
+      source.script_edge(1, 0);
+      source.script_edge(1, 1);
+      source.script_edge(12, 1);
+
+      // Three pending updates
+      source.script_edge(12, 0);
+      source.script_edge(12, 0);
+      source.script_edge(12, 0);
+      source.script_edge(12, 0);
+
+      // One ahead against three ahead, then two ahead against three ahead
+      source.script_edge(12, 1);
+      source.script_edge(1, 0);
+      source.script_edge(12, 1);
+      source.script_edge(12, 1);
+      source.script_edge(1, 0);
+      source.script_edge(12, 1);
+
+      // 0000000011, 0, 0, 0000000001: one word of one bank, other half,
+      // read at the edge that writes it
+      source.script_edge(12, 1);
+      source.script_edge(2, 0);
+      source.script_edge(12, 1);
+      source.script_edge(12, 1);
+      source.script_edge(1, 0);
+
+      // 1100000001 and 1100000000 three records apart, with alternating
+      // polarity
+      source.script_edge(12, 1);
+      source.script_edge(2, 0);
+      source.script_edge(7, 1);
+      source.script_edge(1, 0);
+      source.script_edge(12, 1);
+      source.script_edge(2, 0);
+      source.script_edge(8, 1);
+    end
+    wait_word(resume + 1, 1200);
     drain();
     if (same_pattern_at[2] == 0 || same_pattern_at[4] == 0 || neighbour_at[1] == 0 || neighbour_at[3] == 0
         || pair_seen == 0)
       fail($sformatf("bench: collisions not produced (same at 2: %0d, at 4: %0d, neighbour at 1: %0d, at 3: %0d, pair: %0d)",
                      same_pattern_at[2], same_pattern_at[4], neighbour_at[1], neighbour_at[3], pair_seen));
+    if (forward_from[1] == 0 || forward_from[3] == 0 || forward_choices == 0 || half_pairs == 0 || mapping_pairs == 0)
+      fail($sformatf("bench: forwarding cases not produced (from 1: %0d, from 3: %0d, choices: %0d, halves: %0d, mapping: %0d)",
+                     forward_from[1], forward_from[3], forward_choices, half_pairs, mapping_pairs));
     $display("same pattern at 2: %0d, at 4: %0d; neighbour at 1: %0d, at 3: %0d; pair: %0d",
              same_pattern_at[2], same_pattern_at[4], neighbour_at[1], neighbour_at[3], pair_seen);
+    $display("forwarded from 1: %0d, from 2: %0d, from 3: %0d; choices: %0d; halves: %0d; mapping pairs: %0d",
+             forward_from[1], forward_from[2], forward_from[3], forward_choices, half_pairs, mapping_pairs);
   endtask
 
   // RING
@@ -1624,6 +1767,7 @@ module jst_tb;
   task automatic test_markers();
     config_t plan;
     int resume;
+    int frame;
     bit [31:0] value;
     fault_t fault;
     plan = all_trigger_plan();
@@ -1633,14 +1777,17 @@ module jst_tb;
     source.ddj_amplitude = 0.02;
     source.add_tone(0.02, 40000, 0.2);
     source.rj_sigma = 0.003;
-    skew = '{0, 2, 6, 3};
+    skew = '{12, 2, 0, 0};
     lane_offset = '{2.5, 0.5, 1.5, 3.5};
     bring_up(plan, resume);
 
-    // Lost marker on lane 1, which loses the whole next frame, and an extra
-    // marker on lane 2 in mid-frame one frame later
+    // Lost marker on lane 0, which loses the whole next frame, and an extra
+    // marker on lane 2 in mid-frame one frame later. Lane 0 is the latest
+    // lane and the first in a round, so lanes 1 to 3 hold their markers from
+    // fills of about 20 words, which the drift has by now raised to the top
+    // of the window. Their wait must end before a buffer overflows.
     wait_word(resume, 2000);
-    fault.lane = 1;
+    fault.lane = 0;
     fault.word_index = longint'(resume + 1) * FRAME_WORDS;
     fault.word = edge_word(3, 1, 0, 100, 120);
     faults.push_back(fault);
@@ -1652,7 +1799,7 @@ module jst_tb;
     wait_word(resume + 2, 800);
     if (realigns_seen != 1) fail("no realignment after a lost marker");
     allow_loss(faults[1].word_index, resume + 3);
-    expect_errors(32'h1 << 5, 32'h200F, value);
+    expect_errors((32'h1 << 4) | (32'h1 << 8), 32'h20EF, value);
     read_reg(ADDR_STATUS, value);
     if (value[3:2] != 2'b11) fail($sformatf("status 0x%08h after a lost marker, expected aligned with an error", value));
     clear_errors();
@@ -1684,6 +1831,80 @@ module jst_tb;
     if (realigns_seen != 4) fail("no realignment after lane 0 ran empty");
     expect_errors(32'h1 << 13, 32'hF, value);
     clear_errors();
+
+    // Lost marker on lane 1. Lane 0 has taken its marker, and lanes 2 and 3
+    // hold theirs.
+    wait_word(resume + 6, 2000);
+    fault.lane = 1;
+    fault.word_index = longint'(resume + 7) * FRAME_WORDS;
+    fault.word = edge_word(5, 0, 1, 300, 310);
+    faults.push_back(fault);
+    allow_loss(fault.word_index, resume + 8);
+    wait_word(resume + 8, 800);
+    if (realigns_seen != 5) fail("no realignment after a lost marker on lane 1");
+    expect_errors(32'h1 << 5, 32'h20DF, value);
+    clear_errors();
+
+    // Lane 0 held in reset over three markers. The other lanes wait at each
+    // of them and drain in between.
+    next_position(1500);
+    frame = frame_now();
+    allow_loss(slowest_word - 64, frame + 4);
+    lane_reset_pulse(0, (3.0 * FRAME_WORDS + 500.0) * 4.0);
+    wait_word(frame + 4, 800);
+    if (realigns_seen != 6) fail("no realignment after a lane reset over three markers");
+    expect_errors((32'h1 << 9) | (32'h1 << 8), 32'hEE, value);
+    clear_errors();
+
+    // Core reset released just after lanes 1 to 3 have sent their markers,
+    // so that only lane 0 sees the first one and its wait expires. In the
+    // next frame an extra marker on lane 1 comes 17 words ahead of lane 0's
+    // marker, more than a wait, and must not pair. In the frame after, one
+    // that comes 12 words ahead pairs with the real markers of the others.
+    // The idle round then fails on lane 1, whose real marker waits alone
+    // until the wait ends, and the ingress aligns one frame later still.
+    frame = frame_now() + 2;
+    fault.lane = 1;
+    fault.word_index = longint'(frame + 1) * FRAME_WORDS - 7;
+    fault.word = marker_word();
+    faults.push_back(fault);
+    fault.word_index = longint'(frame + 2) * FRAME_WORDS - 2;
+    faults.push_back(fault);
+    while (lane_word[1] < longint'(frame) * FRAME_WORDS - 40) @(posedge core_clk);
+    between_core_edges();
+    core_rst_n = 0;
+    scoreboard_reset(frame + 3);
+    while (lane_word[1] < longint'(frame) * FRAME_WORDS + 4) @(posedge core_clk);
+    between_core_edges();
+    core_rst_n = 1;
+    set_frequencies(plan.fcw);
+    write_plan(plan);
+    registers.trig_enable = plan.trig_enable;
+    registers.pj_enable = plan.pj_enable;
+
+    wait_word(frame, 1000);
+    expect_errors(32'h1 << 8, 32'h3EFF, value);
+    read_reg(ADDR_STATUS, value);
+    if (value[2] != 1'b0) fail($sformatf("status 0x%08h, aligned on a single marker", value));
+    clear_errors();
+
+    wait_word(frame + 1, 1000);
+    expect_errors(32'h1 << 8, 32'h3EFF, value);
+    read_reg(ADDR_STATUS, value);
+    if (value[2] != 1'b0) fail($sformatf("status 0x%08h, aligned on an early extra marker", value));
+    clear_errors();
+
+    wait_word(frame + 2, 1000);
+    expect_errors((32'h1 << 5) | (32'h1 << 8), 32'h3EDF, value);
+    read_reg(ADDR_STATUS, value);
+    if (value[2] != 1'b0) fail($sformatf("status 0x%08h, aligned on an extra marker", value));
+    clear_errors();
+
+    wait_word(frame + 3, 1000);
+    read_reg(ADDR_STATUS, value);
+    if (value[3:2] != 2'b01) fail($sformatf("status 0x%08h, expected aligned without an error", value));
+    calibrate(resume);
+    wait_word(resume + 1, 200);
     drain();
   endtask
 
@@ -1839,7 +2060,7 @@ module jst_tb;
   endtask
 
   // WATCHDOG AND RESULT
-  real watchdog_ns = 400000.0;
+  real watchdog_ns = 1000000.0;
 
   initial begin
     #1;

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading concrete cases
-through it, and again later for four more cases. Each row gives the
+through it (DR-1 to DR-12), and again later for four more cases (DR-13 to
+DR-16). DR-17 came from the ingress protocol model. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -143,3 +144,16 @@ Bench runs are named by their ``+test`` argument.
      - Core reset clears tables_valid, which only a completed calibration
        sets, and no record is processed while it is clear.
      - ``settling`` (core reset in mid-calibration)
+   * - DR-17
+     - The ingress protocol model: a lane reset or lost marker at a marker
+       round of the aligned state leaves the other lanes holding their
+       markers from fills of about 22 words, and the 14-word wait takes
+       them to about 36, past the 32-word buffer. An extra marker during a
+       search gives 33 or more.
+     - medium
+     - The wait and the settling rounds also end, as at a timeout, when a
+       waiting lane's fill reaches 28 words. The specification derives the
+       limit.
+     - ``markers`` (lost marker on the latest lane at about 20 words),
+       ``skew_fast`` (lane reset at a marker round, which fails without the
+       limit); the ingress model

@@ -96,6 +96,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 
+# Slew and capacitance are repaired to 85% of their limits. The extracted
+# routes of layout L9 put 13 repair buffers' inputs at 0.349 ns against the
+# 0.32 ns limit at SS, about 10% over the estimate that repair had used.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1

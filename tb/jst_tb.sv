@@ -1917,6 +1917,10 @@ module jst_tb;
     plan.mu_shift = 11;
     plan.fcw[0] = 12345;
     plan.fcw[1] = 777;
+    // Trackers 3 and 4 follow no tone, but their weights adapt to the
+    // residual, so their sine and cosine reach every event
+    plan.fcw[3] = 99991;
+    plan.fcw[4] = 262139;
     source.mode = SOURCE_LONG;
     source.ddj_amplitude = 0.02;
     source.add_tone(0.02, 12345, 0.9);

@@ -280,3 +280,10 @@ count (about 4,100 flops against the 9,000 of the early estimate) came out
 at half the planned size. No logic is added to reach the estimate. The
 locked ``cells`` figure of 100,000 is only a ceiling against a runaway
 synthesis.
+
+Status
+------
+
+The RTL is frozen from commit dabbada, which ended the marker wait at a
+fill of 28 words. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

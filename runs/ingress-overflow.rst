@@ -87,18 +87,21 @@ The models, with Rumur 2025.02.02 and four threads:
 
 Without the limit both ingress runs overflow a 13-word buffer. With a buffer
 equal to the limit the marker run overflows, and with a limit of 11 it loses
-a frame after a good realignment. The bench passed unchanged:
+a frame after a good realignment. The bench, which now carries the
+model's cases (a lost marker on the latest lane with the other lanes at the
+top of their window in ``skew_fast``, and a lane reset at a marker round),
+passes with the limit:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 14 s
-   PASS  bench        20 of 20 items passed, 114 s
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        20 of 20 items passed, 157 s
 
 Open
 ----
 
-* No bench case reaches the fill limit yet. The model's cases I1 and I2
-  give the sequences.
+* We did not run the bench on the ingress without the limit, so its
+  failure there was not seen here.
 * The standalone simulation checked only fills and refused words, not the
   merged records.
 * The writer's late view of the read pointer (up to three lane periods) is

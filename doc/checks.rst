@@ -155,51 +155,47 @@ scan-shift   chain list with one line of chain 4 removed       chain 4 reported 
 Latest figures
 --------------
 
-The figures below come from ``make checks`` on the final layout with five
-trackers and its extracted SPEF, and from ``make checks-placed`` on the
-placed design of the same run. All five checks passed on both.
+The figures below come from ``make checks`` on layout L10, the layout of
+sign-off run S3, with its extracted SPEF. All five checks passed.
 
-Gray buses on the final layout at the slow corner:
+Gray buses at the slow corner:
 
 ================================== ===================== ======= ======== =========
 bus                                clocks                late ps early ps spread ps
 ================================== ===================== ======= ======== =========
-ingress.lanes[0].wptr_synchronizer lane_clk0 to core_clk 227.7   163.9    63.8
-ingress.lanes[1].wptr_synchronizer lane_clk1 to core_clk 229.0   134.6    94.4
-ingress.lanes[2].wptr_synchronizer lane_clk2 to core_clk 208.2   129.7    78.5
-ingress.lanes[3].wptr_synchronizer lane_clk3 to core_clk 239.5   138.2    101.4
-lanes[0].lane_rx.rptr_synchronizer core_clk to lane_clk0 162.9   119.7    43.2
-lanes[1].lane_rx.rptr_synchronizer core_clk to lane_clk1 167.9   128.4    39.6
-lanes[2].lane_rx.rptr_synchronizer core_clk to lane_clk2 163.2   129.6    33.6
-lanes[3].lane_rx.rptr_synchronizer core_clk to lane_clk3 162.0   124.1    37.9
+ingress.lanes[0].wptr_synchronizer lane_clk0 to core_clk 273.5   163.0    110.5
+ingress.lanes[1].wptr_synchronizer lane_clk1 to core_clk 226.5   137.2    89.3
+ingress.lanes[2].wptr_synchronizer lane_clk2 to core_clk 209.9   129.7    80.2
+ingress.lanes[3].wptr_synchronizer lane_clk3 to core_clk 228.3   134.0    94.3
+lanes[0].lane_rx.rptr_synchronizer core_clk to lane_clk0 200.7   129.5    71.2
+lanes[1].lane_rx.rptr_synchronizer core_clk to lane_clk1 160.0   128.6    31.4
+lanes[2].lane_rx.rptr_synchronizer core_clk to lane_clk2 162.1   122.6    39.5
+lanes[3].lane_rx.rptr_synchronizer core_clk to lane_clk3 161.2   125.7    35.5
 ================================== ===================== ======= ======== =========
 
-The worst bus is the same at the other corners, with 155.7 ps and 63.0 ps
-of spread at typical and 109.0 ps and 42.3 ps at fast. On the placed
-design with ideal clocks the slow corner gave 237.4 ps and 104.4 ps.
+At the other corners the largest delay and spread are 177.5 ps and
+68.1 ps at typical, and 124.3 ps and 45.7 ps at fast.
 
-Largest insertion and skew on the final layout, in ps:
+Largest insertion and skew, in ps:
 
 ========= ======== ========= =========== ============ ======== =========
 clock     slow max slow skew typical max typical skew fast max fast skew
 ========= ======== ========= =========== ============ ======== =========
-core_clk  185.2    45.6      140.9       36.9         117.9    34.5
-lane_clk0 99.6     22.5      72.4        18.6         60.5     19.5
-lane_clk1 84.8     12.2      61.3        10.1         48.9     9.4
-lane_clk2 72.2     6.1       52.2        4.5          42.0     4.2
-lane_clk3 75.6     8.7       55.0        6.4          44.4     6.2
-ring_clk  70.1     5.2       51.0        4.0          41.1     3.3
+core_clk  189.2    46.8      143.0       37.4         119.8    33.5
+lane_clk0 93.8     8.0       69.1        7.0          56.1     6.7
+lane_clk1 73.0     10.3      52.7        8.9          42.2     8.4
+lane_clk2 64.8     5.8       46.9        5.3          37.8     5.6
+lane_clk3 74.0     11.6      54.2        10.6         44.1     10.6
+ring_clk  67.1     6.2       48.7        4.9          39.3     4.2
 ========= ======== ========= =========== ============ ======== =========
 
 Other results:
 
-* The SLVT share is 11.2% of 33,895 standard-cell instances in the final
-  layout (9.8% of 31,274 after placement).
+* The SLVT share is 10.5% of the standard-cell instances of L10.
 * The four-state check found no unknown control output at any of its 2,201
   edges, on the RTL, the synthesis netlist and the final netlist.
 * All 16 chains shift at their reported lengths (75 on each lane, 87 on
-  the ring, 383 on ten core chains and 376 on the last) in the placed and
-  the final netlists.
+  the ring, 383 on ten core chains and 376 on the last).
 
 Limits of the checks
 --------------------

@@ -64,7 +64,7 @@ set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers, which this helper finds once the tree is built
+# Budgets count from the mean clock arrival at the registers, which at_mean_arrival finds once the tree is built
 source /opt/signoff/sdc.tcl
 
 if {$jst_mode eq "func"} {

@@ -247,6 +247,30 @@ bits        field        meaning
 [13:0]      residual     r_pj, signed
 =========== ============ ======================================================
 
+Trigger holdoff
+---------------
+
+From release 1.1 the block holds off the trigger after each strobe, so
+that the acquisition controller can re-arm before the next event. A
+strobe is a cycle in which trig_valid is high. After a strobe in cycle
+t, no strobe is given in cycles t+1 to t+H, where H is the value of the
+``holdoff`` register in cycle t. Cycle t+H+1 can carry the next strobe.
+
+A record that triggers (above) when its strobe would fall inside a
+holdoff is suppressed. trig_valid stays 0, trig_event keeps the record
+of the last strobe, and ``events`` does not advance. A suppressed record
+neither starts nor extends a holdoff. Processing is not affected, so the
+mean square, the weights and the pattern averages update exactly as for
+a record that gives a strobe.
+
+* H is taken in each strobe's cycle, so a write during a holdoff
+  applies from the next strobe.
+* With ``holdoff`` at 0 the block behaves as release 1.0.
+* Core reset clears ``holdoff`` and ends a holdoff in progress. A
+  calibration does not end one, and neither does a ring reset.
+* A strobe that is not suppressed keeps the latency of release 1.0, and
+  every edge record is still taken in its cycle.
+
 Calibration
 -----------
 
@@ -339,6 +363,8 @@ address name          reset     fields
 0x06    rms_config    8         [3:0] k_rms
 0x07    pj_config     16        [4:0] mu_shift
 0x08+t  fcw_t         0         [19:0] fcw of tracker t, t < NUM_TRACKERS
+0x0D    holdoff       0         [15:0] trigger holdoff in core cycles (from
+                                release 1.1)
 ======= ============= ========= ==================================================
 
 Status registers, read only:
@@ -352,7 +378,7 @@ address name          fields
                       out of place per lane, [8] marker timeout,
                       [12:9] lane reset per lane, [13] empty buffer
 0x12    decal         [15:0] data table, [31:16] reference table
-0x13    events        [31:0] trigger events since core reset, wrapping
+0x13    events        [31:0] strobes given since core reset, wrapping
 0x14    mean_square   [31:0] ms >> 12 (below 2^26, so it never saturates)
 0x15    adjust        [15:0] idle drops, [31:16] idle repeats, wrapping
 0x16    build         [7:0] NUM_TRACKERS
@@ -411,7 +437,7 @@ While the logic behind a port is in reset the port accepts nothing:
   core accepts a request only after it has seen the request low.
 * trig_valid is 0 while core reset is active and until the first
   processed record reaches it. trig_event is 0 after core reset, is loaded
-  only with a trigger and holds the last event between triggers.
+  only with a strobe and holds the last event between strobes.
 * ring_data_out and ring_frame_out are 0 while the ring reset is active.
 
 Where requests meet
@@ -435,4 +461,12 @@ lost marker or lane reset at a marker round the other lanes wait until the timeo
 fill limit reached as the fourth marker     the four markers are discarded, timeout bit
 arrives or during the settling              set, the search goes on
 error_clear together with a new error       the new error stays set
+a record triggers in the last cycle of a    suppressed; a record in the next cycle
+holdoff                                     gives a strobe
+a write to holdoff takes effect in the      that strobe's holdoff takes the old or
+cycle of a strobe                           the new value, the order is free; every
+                                            later strobe takes the new value
+holdoff written during a holdoff            the holdoff in progress keeps its length
+core reset during a holdoff                 holdoff ends, the register reads 0
+calibration started during a holdoff        the holdoff runs to its end
 =========================================== ==========================================

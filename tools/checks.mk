@@ -5,7 +5,7 @@
 CHECKS_DIR = $(BUILD)/checks
 CHECK_CORNERS = slow typical fast
 CHECK_SDC ?= constraints/func.sdc
-CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt
+CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/$(TOP)/$(FLOW_VARIANT)/scan_chains.txt
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
 # Inputs of the single checks, the placed design unless given. An empty

@@ -1,7 +1,8 @@
 # LAYOUT
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_WORK ?= $(abspath $(BUILD)/flow)
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= constraints/func.sdc
 
@@ -28,6 +29,7 @@ CTS_LIMITS = -max_skew 40
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	CTS_LIMITS="$(CTS_LIMITS)" \

@@ -1,0 +1,124 @@
+# TRIGGER HOLDOFF ECO
+# The change of release 1.1 goes into the routed layout of release 1.0. Its
+# RTL and bench change is a patch, applied to a copy of the sources, whose
+# synthesis gives the cones to copy. The layout stages run as the flow's
+# variant $(ECO), so its final report, GDS, views and checks are made by the
+# same rules as those of release 1.0.
+ECO := holdoff
+ECO_DIR = $(BUILD)/eco/$(ECO)
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCH = eco/$(ECO)/$(ECO).patch
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_FILES = $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/$(ECO)
+ECO_EDITS = $(ECO_DIR)/edits.tsv
+ECO_NETLIST_ODB = $(ECO_RESULTS)/eco_1_netlist.odb
+ECO_PLACED_DEF = $(ECO_RESULTS)/eco_1_netlist.def
+ECO_ROUTED_ODB = $(ECO_RESULTS)/6_1_fill.odb
+ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final,.def .v .gds .spef)
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_CONFIG = signoff/$(TOP)_$(ECO).toml
+ECO_LIBS = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LRS]*_1x_*.lef) \
+	$(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef),--lef $(lib))
+
+# The final stages of release 1.0 are taken as they stand, so that a
+# rebuild of the variant never falls back on the flow's own stages.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	$(foreach file,$(ECO_FINAL) $(ECO_ROUTED_ODB),-o $(file))
+
+.PHONY: eco eco-synth eco-views eco-checks eco-views-commit eco-frozen
+
+eco: $(ECO_FINAL) $(ECO_FROZEN)
+
+eco-synth: $(ECO_SYNTH)
+
+# SOURCES
+# The patch is applied to a copy of rtl/, tb/ and design.json. The copy's
+# design file names its sources by their path from the project.
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(DESIGN_FILES) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+		design["files"] = [prefix + name for name in design["files"]]; \
+		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+# SYNTHESIS
+# The same script and constraints as release 1.0
+$(ECO_SYNTH): $(ECO_DESIGN) tools/synth.tcl $(SYNTH_SDC)
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -f $@
+	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(TOP) $(SYNTH_SDC) "$(SYNTH_LIBS)" $(ECO_FILES) 2>&1 \
+		| tee $(ECO_SYNTH_DIR)/synth.log
+
+# NETLIST PATCH
+$(ECO_EDITS): $(ECO_SYNTH) $(FINAL_NETLIST) eco/$(ECO)/cone_patch.py
+	python3 eco/$(ECO)/cone_patch.py --changed $(ECO_SYNTH) --ignore-port "scan_out*" \
+		--layout $(FINAL_NETLIST) $(ECO_LIBS) $(addprefix --liberty ,$(SYNTH_LIBS)) \
+		--edits $@ --report $(ECO_DIR)/cones.txt
+
+# LAYOUT
+# Stage 1 edits the netlist, places the new cells, hangs the new flops on the
+# clock trees and the scan chains. Stage 2 routes and fills. The final report
+# and GDS are the flow's own.
+$(ECO_NETLIST_ODB) $(ECO_PLACED_DEF) &: $(ECO_EDITS) $(FINAL_DEF) eco/$(ECO)/netlist.tcl flow/queries.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(FLOW) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath eco/$(ECO)/netlist.tcl) RUN_LOG_NAME_STEM=eco_1_netlist \
+		ECO_START_ODB=$(FLOW_RESULTS)/6_1_fill.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
+		ECO_QUERIES=$(abspath flow/queries.tcl) ECO_CHAINS_IN=$(CHAIN_REPORT) \
+		ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.txt ECO_REPORT=$(ECO_REPORTS)/eco_netlist.txt ECO_ODB=$(ECO_NETLIST_ODB) \
+		ECO_DEF=$(ECO_PLACED_DEF) ECO_SDC=$(FLOW_RESULTS)/6_final.sdc
+
+$(ECO_ROUTED_ODB): $(ECO_NETLIST_ODB) eco/$(ECO)/route.tcl
+	rm -f $@ $(ECO_RESULTS)/6_*
+	$(FLOW) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath eco/$(ECO)/route.tcl) RUN_LOG_NAME_STEM=eco_2_route \
+		ECO_NETLIST_ODB=$(ECO_NETLIST_ODB) ECO_REPORT=$(ECO_REPORTS)/eco_route.txt ECO_ODB=$@
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_FINAL) &: $(ECO_ROUTED_ODB) $(FINAL_INPUTS)
+	rm -f $(ECO_FINAL)
+	$(FLOW) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report
+	$(FLOW) FLOW_VARIANT=$(ECO) do-gds
+
+# VIEWS AND CHECKS
+# Release 1.0's rules, on the variant's final layout
+eco-views: $(ECO_FINAL)
+	$(ECO_MAKE) views
+
+# The floorplan check reads the ECO's placed layout, which still holds the
+# notch's routing blockages that the final report removes.
+eco-checks: eco-views
+	@status=0; \
+	$(ECO_MAKE) checks CHECKS_DIR=$(ECO_CHECKS_DIR) SYNTH_NETLIST=$(ECO_SYNTH) DESIGN_FILES="$(ECO_FILES)" || status=1; \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_splash -no_init scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The abstract is release 1.0's, and sign-off compares the variant's with it
+ECO_COMMITTED_VIEWS = views/$(ECO)
+
+eco-views-commit: eco-views
+	mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(filter-out $(TOP).lef,$(COMMITTED_VIEWS))) $(ECO_COMMITTED_VIEWS)/
+
+# The [frozen] table of the ECO's sign-off configuration names the new flops
+# and the removed cells, from the netlist stage's report.
+ECO_FROZEN = $(ECO_DIR)/frozen.toml
+
+eco-frozen: $(ECO_FROZEN)
+	cp $(ECO_FROZEN) signoff/$(TOP)_$(ECO)_frozen.toml
+
+$(ECO_FROZEN): $(ECO_NETLIST_ODB) eco/$(ECO)/frozen_table.py
+	python3 eco/$(ECO)/frozen_table.py --report $(ECO_REPORTS)/eco_netlist.txt \
+		--start $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)/6_final.def) --output $@

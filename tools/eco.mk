@@ -22,15 +22,17 @@ ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final,.def .v .gds .spef)
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_CONFIG = signoff/$(TOP)_$(ECO).toml
+ECO_FROZEN = $(ECO_DIR)/frozen.toml
 ECO_LIBS = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LRS]*_1x_*.lef) \
 	$(foreach macro,$(DESIGN_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef),--lef $(lib))
 
-# The final stages of release 1.0 are taken as they stand, so that a
-# rebuild of the variant never falls back on the flow's own stages.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	$(foreach file,$(ECO_FINAL) $(ECO_ROUTED_ODB),-o $(file))
+# The views and checks of the variant run in a make of their own, in which
+# the variant's layout files have no rules and are only read.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 .PHONY: eco eco-synth eco-views eco-checks eco-views-commit eco-frozen
+
+ifeq ($(FLOW_VARIANT),base)
 
 eco: $(ECO_FINAL) $(ECO_FROZEN)
 
@@ -114,11 +116,11 @@ eco-views-commit: eco-views
 
 # The [frozen] table of the ECO's sign-off configuration names the new flops
 # and the removed cells, from the netlist stage's report.
-ECO_FROZEN = $(ECO_DIR)/frozen.toml
-
 eco-frozen: $(ECO_FROZEN)
 	cp $(ECO_FROZEN) signoff/$(TOP)_$(ECO)_frozen.toml
 
 $(ECO_FROZEN): $(ECO_NETLIST_ODB) eco/$(ECO)/frozen_table.py
 	python3 eco/$(ECO)/frozen_table.py --report $(ECO_REPORTS)/eco_netlist.txt \
 		--start $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)/6_final.def) --output $@
+
+endif

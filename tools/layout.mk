@@ -38,6 +38,10 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 PLACED_PICTURE ?= runs/floorplan.png
@@ -54,6 +58,11 @@ floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
 picture: $(PLACED_PICTURE) $(ROUTED_PICTURE)
+
+# The flow's stages build the base variant alone. Another variant, such as
+# an ECO, comes from rules of its own, and here its stage files are only
+# read, never built.
+ifeq ($(FLOW_VARIANT),base)
 
 # The netlist and constraints go in as the flow's synthesis results, so its
 # own synthesis never runs.
@@ -86,11 +95,6 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 		openroad -exit -no_splash -no_init flow/picture.tcl
 
 # CLOCK TREE, ROUTING AND FINAL LAYOUT
-CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
-ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-
 cts: $(CTS_ODB)
 
 route: $(ROUTED_ODB)
@@ -111,6 +115,8 @@ $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(ROUTED_ODB) $(FINAL_INPUTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW) do-finish
 	$(FLOW) do-gds
+
+endif
 
 # HAND-OFF VIEWS
 # Each corner and mode is written in a session of its own. The timing views

@@ -16,6 +16,7 @@ all: place
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # COMMITTED VIEWS
 # The text views are kept under views/, and each whole sign-off run holds them
@@ -61,10 +62,14 @@ check-floorplan: place
 
 # FULL SIGN-OFF (outside CI)
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views
-# and the own checks, then runs the sign-off command on the result.
-# SIGNOFF_FLAGS passes --record or --release to the run.
-signoff: final views checks
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
+# that layout with its views and checks, and runs the sign-off command on
+# both. SIGNOFF_FLAGS passes --record or --release to the runs.
+signoff: final views checks eco-checks
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -72,4 +77,4 @@ model:
 
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff*
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff*

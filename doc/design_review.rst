@@ -3,7 +3,11 @@ Design review
 
 The plan was reviewed before design work by reading concrete cases
 through it (DR-1 to DR-12), and again later for four more cases (DR-13 to
-DR-16). DR-17 came from the ingress protocol model. Each row gives the
+DR-16). DR-17 came from the ingress protocol model. DR-18 to DR-22 come
+from the review of the trigger holdoff of release 1.1, in which the RTL
+change was read against the specification and its cases were simulated
+alone and in the whole block. That review found no fault in the RTL, and
+the five rows are faults of the specification and of the tests. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -157,3 +161,51 @@ Bench runs are named by their ``+test`` argument.
      - ``markers`` (lost marker on the latest lane at about 20 words),
        ``skew_fast`` (lane reset at a marker round, which fails without the
        limit); the ingress model
+   * - DR-18
+     - A strobe's holdoff length depends on the cycle in which a holdoff
+       write takes effect, which is not seen at the ports. With strobes
+       in every cycle, a write of 1 over 0 took effect in a strobe's
+       cycle, and that strobe kept the old length while the next took
+       the new one. A bench could not tell which strobe the rule meant.
+     - medium
+     - The specification gives the window at the ports: a strobe within
+       10 core cycles after the ring_clk edge that ends the write's frame
+       takes the old or the new length, and every later strobe the new
+       one.
+     - ``holdoff`` (writes while strobes come in every cycle, either
+       length accepted inside the window, exact gaps outside it)
+   * - DR-19
+     - The merge timestamp rule said every trigger reaches trig_valid at
+       timestamp + 10, and the ports note said an event is never held
+       back. A suppressed record triggers and never reaches the port.
+     - low
+     - Both statements now except a record that a holdoff suppresses.
+     - ``holdoff`` (every strobe and every suppression checked against the
+       model, cycle-exact)
+   * - DR-20
+     - With a holdoff of 65,535 the next strobe comes 65,536 cycles later
+       and carries the same 16-bit timestamp, so a check that measures the
+       gap from timestamps reads 0.
+     - low
+     - The specification says that holdoffs are counted in core cycles at
+       the port.
+     - ``holdoff`` (65,535 with triggers in every cycle, next strobe
+       exactly 65,536 cycles later)
+   * - DR-21
+     - The ``ring`` run checks that the first address past the trackers
+       reads 0 as unmapped. With five trackers that is 0x0D, now the
+       holdoff register, so the check passes only because holdoff resets
+       to 0.
+     - low
+     - None in ``ring``, which stays as in release 1.0. The ``holdoff``
+       run writes and reads 0x0D. No run reads the first unmapped address
+       of release 1.1 (0x0E).
+     - ``holdoff`` (reads of holdoff through the ring)
+   * - DR-22
+     - The core reset row of the reset table did not say that a holdoff
+       in progress ends.
+     - low
+     - The row now says it.
+     - ``holdoff`` (core reset inside a 65,535 holdoff, then a strobe
+       after recalibration well before the old holdoff would end; holdoff
+       and events read 0)

@@ -35,7 +35,8 @@ scan_out[15:0]       out              scan chain outputs (low in the RTL)
 ==================== ====== ========= ====================================================
 
 Every output is driven by a flop. ``trig_valid`` has no handshake: an
-event is never held back or repeated.
+event is never held back or repeated. From release 1.1 a trigger holdoff
+can suppress an event, which then never reaches the ports.
 
 Lane word
 ---------
@@ -140,7 +141,8 @@ Merge timestamp
   core_rst_n is sampled high after being low, which is edge 0. The merge
   timestamp of a record is the low 16 bits of the number of the edge that
   loads it into the merged record register. The trigger of a record is
-  loaded into trig_valid by edge timestamp + 10, exactly.
+  loaded into trig_valid by edge timestamp + 10, exactly, unless a
+  holdoff suppresses it (Trigger holdoff).
 
 Record pipeline
 ---------------
@@ -264,7 +266,12 @@ mean square, the weights and the pattern averages update exactly as for
 a record that gives a strobe.
 
 * H is taken in each strobe's cycle, so a write during a holdoff
-  applies from the next strobe.
+  applies from the next strobe. The cycle in which a write takes effect is
+  not seen at the ports, so a strobe given within 10 core cycles after the
+  ring_clk edge at which the write's frame ends takes the old or the new
+  value. Every later strobe takes the new one.
+* Holdoffs are counted in core cycles at the port. With H = 65,535 two
+  strobes can be 65,536 cycles apart and carry the same timestamp.
 * With ``holdoff`` at 0 the block behaves as release 1.0.
 * Core reset clears ``holdoff`` and ends a holdoff in progress. A
   calibration does not end one, and neither does a ring reset.
@@ -404,7 +411,8 @@ cycles of the domain's clock after the input changes.
 ============ ========== ========================================================
 reset        minimum    effect of this reset alone
 ============ ========== ========================================================
-core_rst_n   50 ns      Configuration to its defaults, without a load.
+core_rst_n   50 ns      Configuration to its defaults, without a load, and
+                        a trigger holdoff in progress ends.
                         tables_valid, errors, counters, pattern history,
                         phases, weights and ms cleared. Every lane buffer is
                         emptied on both sides, and a ring handshake in
@@ -463,8 +471,8 @@ arrives or during the settling              set, the search goes on
 error_clear together with a new error       the new error stays set
 a record triggers in the last cycle of a    suppressed; a record in the next cycle
 holdoff                                     gives a strobe
-a write to holdoff takes effect in the      that strobe's holdoff takes the old or
-cycle of a strobe                           the new value, the order is free; every
+a strobe within 10 core cycles after the    that strobe's holdoff takes the old or
+end of a holdoff write's frame              the new value, the order is free; every
                                             later strobe takes the new value
 holdoff written during a holdoff            the holdoff in progress keeps its length
 core reset during a holdoff                 holdoff ends, the register reads 0

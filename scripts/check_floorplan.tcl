@@ -81,11 +81,18 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] lies in the notch"
   }
 }
+# Routing pulls each blockage back from the faces by two of its layer's
+# pitches, so a routed layout is held to that.
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $notch_x && [$box yMax] >= $notch_y } {
-    lappend blocked [[$box getTechLayer] getName]
+  set layer [$box getTechLayer]
+  if { $layer == "NULL" } {
+    continue
+  }
+  set gap [expr { [$layer getType] == "ROUTING" ? 2 * [$layer getPitch] : 0 }]
+  if { [$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $notch_x - $gap && [$box yMax] >= $notch_y - $gap } {
+    lappend blocked [$layer getName]
   }
 }
 foreach layer [$tech getLayers] {
@@ -342,7 +349,7 @@ proc scan_loads { net } {
       set inst [$term getInst]
       if { [[$term getMTerm] getName] == "SI" } {
         lappend found $term
-      } elseif { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] } {
             lappend nets [$output getNet]

@@ -28,9 +28,9 @@ ECO_LIBS = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 
 # The views and checks of the variant run in a make of their own, in which
 # the variant's layout files have no rules and are only read.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-.PHONY: eco eco-synth eco-views eco-checks eco-views-commit eco-frozen
+.PHONY: eco eco-synth eco-bench eco-views eco-checks eco-views-commit eco-frozen
 
 ifeq ($(FLOW_VARIANT),base)
 
@@ -53,6 +53,10 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json $(DESIGN_FILES) $(wildcard tb/*.sv)
 		design["model"] = prefix + design["model"]; \
 		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+# BENCH, COVERAGE AND MUTANTS OF THE CHANGED RTL (in CI)
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-bench
 
 # SYNTHESIS
 # The same script and constraints as release 1.0
@@ -102,7 +106,7 @@ eco-views: $(ECO_FINAL)
 # notch's routing blockages that the final report removes.
 eco-checks: eco-views
 	@status=0; \
-	$(ECO_MAKE) checks CHECKS_DIR=$(ECO_CHECKS_DIR) SYNTH_NETLIST=$(ECO_SYNTH) DESIGN_FILES="$(ECO_FILES)" || status=1; \
+	$(ECO_MAKE) checks SYNTH_NETLIST=$(ECO_SYNTH) DESIGN_FILES="$(ECO_FILES)" || status=1; \
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
 		openroad -exit -no_splash -no_init scripts/check_floorplan.tcl || status=1; \
 	exit $$status

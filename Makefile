@@ -38,7 +38,7 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts them
-CI_STEPS := bench place equivalence early check-floorplan
+CI_STEPS := bench eco-bench place equivalence early check-floorplan
 
 test:
 	@passed=0; failed=0; \

@@ -212,6 +212,17 @@ earliest over. Without derates they agree within 0.6 ps. A parent that
 derates cell delays by 5% derates these arcs in turn ("Integration notes",
 section Port budgets).
 
+Checks of release 1.1
+---------------------
+
+``make eco-checks`` runs the same seven checks on the layout of the
+holdoff ECO (run E1), with the make variables pointed at the variant
+``holdoff``: its final DEF and SPEF, the changed RTL and synthesis for the
+four-state simulation, its chain list for the scan shift and its views
+for the last two. Results go to ``build/eco/holdoff/checks``. The
+floorplan check then reads the ECO's placed DEF, which still carries the
+notch's routing blockages, against the floorplan of release 1.0.
+
 Seen to fail
 ------------
 
@@ -274,6 +285,13 @@ gray_launch_far     the placement of the Gray launch flop         ``gray-bus``: 
                     the east end of the top row of the final DEF  374 ps at slow, 249 ps at typical and
                                                                   179 ps at fast
 =================== ============================================= ===========================================
+
+The configuration of release 1.1 lists one fault of the change,
+``holdoff_short``, which loads the holdoff counter one cycle short in the
+patched copy of the limit unit, so that a holdoff of H cycles ends after
+H - 1. The bench run ``holdoff`` caught it (``signoff run --only faults``
+on E1): "strobe in cycle 54269 falls in the holdoff of the strobe in cycle
+54266, which ends in cycle 54269".
 
 The results are from ``signoff run --only faults`` on layout L10, and
 the whole run S5 on L13 caught all four again in the same way. The three RTL faults were also run by hand with the full

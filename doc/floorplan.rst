@@ -416,7 +416,10 @@ cover pins of the lane before it.
 this note: utilization at the floorplan, the keep-out and its rows,
 pin edges and PHY order, macro orientation, pairs, channels and
 distances, the sixteen chains (length, clock, end and cover) and the
-top routing layer.
+top routing layer. It also reads a routed layout, for the ECO of release
+1.1: a chain may pass through buffers, inverters and hold cells, and a
+notch blockage may stop two of its layer's pitches short of the faces,
+where routing pulls it back.
 
 Each check was seen to fail on a bad input. A copy of the placed DEF
 with lane_data0[5] moved 0.72 um east failed on PHY order, a copy with
@@ -430,4 +433,5 @@ on a copy of the placed database with a lane buffer moved onto its
 neighbour and one cell's VDD pin disconnected. The lane-buffer check
 stopped the floorplan with the pin centres of 0.25 and 0.5, and the Gray
 bus search stopped on a placed database in which one bus's first stages
-had been renamed (seven buses found).
+had been renamed (seven buses found). The final DEF of L13, which carries
+no routing blockages, fails the notch check on every layer.

@@ -34,6 +34,30 @@ jst.gds             no        final layout with the kit's cells merged
 
 Each committed view starts with a line that says it is generated.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the trigger holdoff, register 0x0D of the configuration
+ring (the interface notes, section Trigger holdoff), as an ECO on the
+routed layout of release 1.0 (run E1 in ``runs/``). For the parent:
+
+* the abstract is unchanged. The LEF that ``make eco-views`` writes
+  equals ``views/jst.lef``, so the outline, pins, pin order and
+  obstructions stay those of release 1.0;
+* ``views/holdoff`` holds the Liberty views, the SDC of both modes and
+  the Gray-bus report of release 1.1, and ``make eco-views`` writes the
+  netlist, SPEF and GDS into ``build/eco/holdoff/views``;
+* the constraints are those of release 1.0, and no port budget moves;
+* the trigger outputs' clock-to-output arcs read later, because the new
+  flops load the core clock's leaf nets: late 333.5 ps at SS and 178.2 ps
+  at FF (323.9 and 173.6 ps before), early 272.2 and 152.3 ps (269.1 and
+  151.7 ps). The ring inputs' setup reads 455.2 ps at SS (448.0 ps). The
+  worst lane and ring output arcs of each group move by 0.2 ps at most;
+* scan chain 11 holds 385 flops and chain 12 holds 414, which now shifts
+  true; every other chain is as below;
+* with ``holdoff`` at 0, its reset value, the block behaves as release
+  1.0 at every port.
+
 Outline and notch
 -----------------
 

@@ -292,3 +292,9 @@ Status
 The RTL is frozen from commit dabbada, which ended the marker wait at a
 fill of 28 words. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Release 1.1 adds the trigger holdoff (the interface notes, section
+Trigger holdoff) as an ECO on the routed layout of release 1.0. The
+frozen RTL stays as it is, so that make rebuilds release 1.0, and the
+change is the patch ``eco/holdoff/holdoff.patch``, which adds 33 flops
+and about 290 gates to the limit unit and the configuration registers.

@@ -19,3 +19,4 @@ L10,2026-12-23,final,23.7,0,17.0,0,0,7150,33807
 L11,2026-12-23,final,,0,,0,0,,
 L12,2026-12-23,final,26.7,0,14.3,0,0,7146,
 L13,2026-12-23,final,23.0,0,13.9,0,0,7146,33854
+E1,2026-12-23,final (ECO on L13),29.4,0,14.1,0,0,7172,34040

@@ -65,7 +65,7 @@ check-floorplan: place
 # and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
 # that layout with its views and checks, and runs the sign-off command on
 # both. SIGNOFF_FLAGS passes --record or --release to the runs.
-signoff: final views checks eco-checks
+signoff: final views checks eco eco-checks
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -38,11 +38,14 @@ Release 1.1, ``signoff run signoff/jst_holdoff.toml --release``::
     PASS  slack        36 of 36 items passed, 226 s
     PASS  lvs          7 of 7 items passed, 248 s
     PASS  routing      5 of 5 items passed, 870 s
+    PASS  bench        20 of 20 items passed, 1618 s
+    PASS  gatesim      24 of 24 items passed, 2331 s
+    PASS  ir           2 of 2 items passed, 2469 s
+    PASS  mutants      2 of 2 items passed, 2490 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 455 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jst_holdoff: 32 passed; not applicable: antenna, levels
 
-At the time of writing, the run of release 1.1 had passed every check
-that had ended (also placement, grid, size, structure, design,
-parasitics, electrical and corners, with antenna not applicable) and was
-still running its crossings, clocks, bench, gate simulation, mutants,
-drop, DRC and faults checks. Each of these passed for the same layout in
-run S7 (faults in ``signoff run --only faults`` after the fault patch was
-written again).
+Every other check of both runs passed as well, with ``signoff/pending``
+empty, so nothing was open at the release bars.

@@ -30,7 +30,7 @@ ECO_LIBS = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 # the variant's layout files have no rules and are only read.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-.PHONY: eco eco-synth eco-bench eco-views eco-checks eco-views-commit eco-frozen
+.PHONY: eco eco-synth eco-bench eco-views eco-checks eco-views-commit eco-frozen eco-wire eco-paths
 
 ifeq ($(FLOW_VARIANT),base)
 
@@ -126,5 +126,40 @@ eco-frozen: $(ECO_FROZEN)
 $(ECO_FROZEN): $(ECO_NETLIST_ODB) eco/$(ECO)/frozen_table.py
 	python3 eco/$(ECO)/frozen_table.py --report $(ECO_REPORTS)/eco_netlist.txt \
 		--start $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)/6_final.def) --output $@
+
+# WIRE
+# Where the routed wire that the ECO added lies: new nets, removed nets and
+# kept nets whose wires changed, from a net table of each final layout.
+ECO_WIRE = $(ECO_DIR)/wire.txt
+ECO_NEW_REGISTERS = ^(cfg_regs[.]cfg_holdoff|limit[.]holdoff_count|limit[.]strobe_allowed)
+
+eco-wire: $(ECO_WIRE)
+
+$(ECO_DIR)/nets_before.tsv: $(FINAL_DEF) eco/$(ECO)/net_table.tcl
+	$(FLOW) run RUN_SCRIPT=$(abspath eco/$(ECO)/net_table.tcl) RUN_LOG_NAME_STEM=eco_net_table \
+		NET_TABLE_ODB=$(FLOW_RESULTS)/6_final.odb NET_TABLE=$(abspath $@)
+
+$(ECO_DIR)/nets_after.tsv: $(ECO_FINAL) eco/$(ECO)/net_table.tcl
+	$(FLOW) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath eco/$(ECO)/net_table.tcl) RUN_LOG_NAME_STEM=eco_net_table \
+		NET_TABLE_ODB=$(ECO_RESULTS)/6_final.odb NET_TABLE=$(abspath $@)
+
+$(ECO_WIRE): $(ECO_DIR)/nets_before.tsv $(ECO_DIR)/nets_after.tsv eco/$(ECO)/wire_report.py
+	python3 eco/$(ECO)/wire_report.py --before $(ECO_DIR)/nets_before.tsv \
+		--after $(ECO_DIR)/nets_after.tsv --new-registers '$(ECO_NEW_REGISTERS)' > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# NEW PATHS
+# The worst paths through the new cells, in the router's timing of the
+# ECO's final layout, and the slack at the registers that the change feeds.
+ECO_PATHS = $(ECO_DIR)/new_paths.txt
+
+eco-paths: $(ECO_PATHS)
+
+$(ECO_PATHS): $(ECO_FINAL) eco/$(ECO)/new_paths.tcl
+	rm -f $@
+	$(FLOW) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath eco/$(ECO)/new_paths.tcl) \
+		RUN_LOG_NAME_STEM=eco_new_paths > $@.tmp
+	mv $@.tmp $@
 
 endif

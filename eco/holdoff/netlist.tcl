@@ -164,15 +164,21 @@ foreach cell $removed {
 # Each new cell starts at the mean of the placed pins on its nets, the new
 # cells being placed in turn from the ones next to the old layout. The
 # legalizer then moves only new cells.
+proc signal_nets { inst } {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 proc neighbours_center { inst placed } {
   set x 0
   set y 0
   set count 0
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
-      continue
-    }
+  foreach net [signal_nets $inst] {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if { $cell == $inst || ![dict exists $placed [$cell getName]] } {
@@ -219,6 +225,68 @@ while { [llength $waiting] > 0 } {
   }
   set waiting $next
 }
+
+# The first places only start the new cells. In rounds, each new cell then
+# moves to the mean of the other pins on its nets, a net of k other pins
+# giving each of them the weight 1/k, with the old cells where they are. This
+# is the least squared wire length of the new cells alone, so that a cell
+# that joins the configuration registers to the trigger decision lies
+# between them rather than beside the first one placed.
+proc pull_center { inst } {
+  set x 0.0
+  set y 0.0
+  set weight 0.0
+  foreach net [signal_nets $inst] {
+    set points {}
+    foreach other [$net getITerms] {
+      if { [$other getInst] != $inst } {
+        set box [[$other getInst] getBBox]
+        lappend points [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      lappend points [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set count [expr { [llength $points] / 2 }]
+    foreach {px py} $points {
+      set x [expr { $x + $px / $count }]
+      set y [expr { $y + $py / $count }]
+    }
+    if { $count > 0 } {
+      set weight [expr { $weight + 1.0 }]
+    }
+  }
+  if { $weight == 0.0 } {
+    return {}
+  }
+  list [expr { $x / $weight }] [expr { $y / $weight }]
+}
+set rounds 0
+while { $rounds < 200 } {
+  incr rounds
+  set largest 0
+  foreach inst $new_cells {
+    set center [pull_center $inst]
+    if { $center == {} } {
+      continue
+    }
+    lassign $center x y
+    set master [$inst getMaster]
+    set new_x [expr { round($x - [$master getWidth] / 2.0) }]
+    set new_y [expr { round($y - [$master getHeight] / 2.0) }]
+    lassign [$inst getLocation] old_x old_y
+    set step [expr { abs($new_x - $old_x) + abs($new_y - $old_y) }]
+    if { $step > $largest } {
+      set largest $step
+    }
+    $inst setLocation $new_x $new_y
+  }
+  if { $largest < $dbu / 10 } {
+    break
+  }
+}
+puts $report "placement rounds: $rounds (last largest step [format %.2f [expr { $largest / double($dbu) }]] um)"
 
 # The fillers go, every cell of release 1.0 is held, and the legalizer
 # moves the new cells to the nearest free sites. The route stage fills the
@@ -368,7 +436,10 @@ close $stream
 
 # TIMING
 # Repair may size, buffer and pad only the new logic. Every other cell is
-# held by dont_touch, and the cells that repair adds take the ECO's prefix.
+# held by dont_touch, and so is every net that neither changed its pins nor
+# reaches a new cell: a cell under dont_touch still lets repair put a buffer
+# on its net, which would move loads of release 1.0 behind a new buffer.
+# The cells that repair adds take the ECO's prefix.
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -377,6 +448,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
   if { ![dict exists $new_names [$inst getName]] } {
     $inst setDoNotTouch 1
+  }
+}
+set free_nets [dict create]
+foreach name [dict keys $touched] {
+  dict set free_nets $name 1
+}
+foreach name [dict keys $new_names] {
+  foreach term [[$block findInst $name] getITerms] {
+    if { [$term getNet] != "NULL" } {
+      dict set free_nets [[$term getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && ![dict exists $free_nets [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts $report "nets held for repair: [llength $held_nets], free: [dict size $free_nets]"
+# Repair legalizes the cells it adds by itself, and moves its neighbours to
+# make room unless they are locked, so the old cells stay locked until the
+# new ones are legal.
+set locked_old {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked_old $inst
   }
 }
 estimate_parasitics -placement
@@ -403,8 +503,14 @@ foreach name [dict keys $new_names] {
   }
 }
 legalize_new_cells $new_names
+foreach inst $locked_old {
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 estimate_parasitics -placement
 report_worst_slack -max

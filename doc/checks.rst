@@ -216,7 +216,7 @@ Checks of release 1.1
 ---------------------
 
 ``make eco-checks`` runs the same seven checks on the layout of the
-holdoff ECO (run E1), with the make variables pointed at the variant
+holdoff ECO (run E4), with the make variables pointed at the variant
 ``holdoff``: its final DEF and SPEF, the changed RTL and synthesis for the
 four-state simulation, its chain list for the scan shift and its views
 for the last two. Results go to ``build/eco/holdoff/checks``. The
@@ -290,7 +290,7 @@ The configuration of release 1.1 lists one fault of the change,
 ``holdoff_short``, which loads the holdoff counter one cycle short in the
 patched copy of the limit unit, so that a holdoff of H cycles ends after
 H - 1. The bench run ``holdoff`` caught it (``signoff run --only faults``
-on E1): "strobe in cycle 54269 falls in the holdoff of the strobe in cycle
+on E1, and the whole run S8 on E4): "strobe in cycle 54269 falls in the holdoff of the strobe in cycle
 54266, which ends in cycle 54269".
 
 The results are from ``signoff run --only faults`` on layout L10, and

@@ -39,7 +39,7 @@ Release 1.1
 
 Release 1.1 adds the trigger holdoff, register 0x0D of the configuration
 ring (the interface notes, section Trigger holdoff), as an ECO on the
-routed layout of release 1.0 (run E1 in ``runs/``). For the parent:
+routed layout of release 1.0 (run E4 in ``runs/``). For the parent:
 
 * the abstract is unchanged. The LEF that ``make eco-views`` writes
   equals ``views/jst.lef``, so the outline, pins, pin order and
@@ -48,13 +48,18 @@ routed layout of release 1.0 (run E1 in ``runs/``). For the parent:
   the Gray-bus report of release 1.1, and ``make eco-views`` writes the
   netlist, SPEF and GDS into ``build/eco/holdoff/views``;
 * the constraints are those of release 1.0, and no port budget moves;
-* the trigger outputs' clock-to-output arcs read later, because the new
-  flops load the core clock's leaf nets: late 333.5 ps at SS and 178.2 ps
-  at FF (323.9 and 173.6 ps before), early 272.2 and 152.3 ps (269.1 and
-  151.7 ps). The ring inputs' setup reads 455.2 ps at SS (448.0 ps). The
-  worst lane and ring output arcs of each group move by 0.2 ps at most;
-* scan chain 11 holds 385 flops and chain 12 holds 414, which now shifts
-  true; every other chain is as below;
+* the trigger outputs' clock-to-output arcs read later, because the
+  output of each ``trig_event`` register now also drives a gate of the
+  new hold select: worst late 324.9 ps at SS and 174.9 ps at FF (323.9
+  and 173.6 ps before), earliest 279.3 and 155.4 ps (269.1 and 151.7
+  ps). Single ports move by -4.3 to +19.5 ps at SS, the most at
+  ``trig_event[10]``, whose register output net grew from 1.3 to 8.3 um.
+  The ring inputs' setup reads 450.6 ps at SS (448.0 ps) and 210.2 ps at
+  FF (210.0 ps); the lane arcs are unchanged and the ring outputs move by
+  0.2 ps at most;
+* scan chain 11 holds 392 flops, which now shifts true (even length),
+  and chain 12 holds 407, still inverted, so a load of the longest
+  chain takes 4.07 us; every other chain is as below;
 * with ``holdoff`` at 0, its reset value, the block behaves as release
   1.0 at every port.
 

@@ -1,6 +1,10 @@
 ECO E1: trigger holdoff of release 1.1
 ======================================
 
+Run E1 was the first ECO of release 1.1; release 1.1 is now made by run
+E4 (``runs/eco-2.rst``), which changed the placement and repair of the
+new cells.
+
 Release 1.1 adds the trigger holdoff (register 0x0D, see the interface
 notes) to the routed layout of release 1.0, layout L13, without a new
 build. ``make eco`` applies ``eco/holdoff/holdoff.patch`` to a copy of
@@ -96,10 +100,12 @@ hold FF         +13.1      +13.2      +13.1      +13.2
 
 The worst setup path of both releases lies in the trackers, outside the
 change. No cell of it changed, and it gained 6.6 ps in wires or clock
-arrival; the cause was not looked into. IR drop (1.06% on VDD, 1.16% on VSS), power
+arrival. The cause, found later: repair had put buffers on tracker nets
+(``runs/eco-2.rst``). IR drop (1.06% on VDD, 1.16% on VSS), power
 (74.3 mW, TT) and DRC and LVS (clean) are as in release 1.0; routed wire
 grew from 174,799 to 179,630 um (2.8%), more than the 1,109 rerouted
-nets of a few cells each would suggest; the cause was not looked into.
+nets of a few cells each would suggest. The cause, found later: the
+placement of the new cells (``runs/eco-2.rst``).
 
 The worst path through the new logic runs from ``cfg_regs.address[5]``
 through the read select to ``cfg_regs.response[0]``: 37.3 ps of setup

@@ -1,7 +1,10 @@
 Release run R3
 ==============
 
-Release 1.1 is commit 51d2f8c. In a clean clone of it, with the build
+Release 1.1 was then commit 51d2f8c, with ECO E1; it was later remade
+with ECO E4 (``runs/eco-2.rst``) and released again in run R4.
+
+In a clean clone of it, with the build
 folder empty, ``make signoff SIGNOFF_FLAGS=--release`` (run R3) rebuilt
 synthesis, layout L13, the views and the own checks of release 1.0
 ("7 passed, 0 failed"), then the holdoff ECO, its views and its own checks

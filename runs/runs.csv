@@ -20,3 +20,6 @@ L11,2026-12-23,final,,0,,0,0,,
 L12,2026-12-23,final,26.7,0,14.3,0,0,7146,
 L13,2026-12-23,final,23.0,0,13.9,0,0,7146,33854
 E1,2026-12-23,final (ECO on L13),29.4,0,14.1,0,0,7172,34040
+E2,2026-12-23,final (ECO on L13),28.6,0,13.8,0,,,
+E3,2026-12-23,final (ECO on L13),23.0,0,13.8,0,,,
+E4,2026-12-23,final (ECO on L13),23.0,0,13.9,0,0,7170,34009

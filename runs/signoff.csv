@@ -16,16 +16,16 @@ jst,timed_endpoints,20330
 jst,wire_length_um,174799
 jst_holdoff,bench_edges_per_cycle,1
 jst_holdoff,bench_trigger_latency_cycles,10
-jst_holdoff,cell_area_um2,4863.64
+jst_holdoff,cell_area_um2,4861.38
 jst_holdoff,core_area_um2,15256.5
 jst_holdoff,die_area_um2,16803.2
 jst_holdoff,excepted_endpoints,1076
 jst_holdoff,exceptions,9
-jst_holdoff,hold_slack_ns,0.01323
+jst_holdoff,hold_slack_ns,0.013012
 jst_holdoff,max_delays_ns,0.8
 jst_holdoff,period_ns,1
-jst_holdoff,power_mw,74.3301
-jst_holdoff,setup_slack_ns,0.035884
+jst_holdoff,power_mw,74.3278
+jst_holdoff,setup_slack_ns,0.02933
 jst_holdoff,synth_cells,30077
 jst_holdoff,timed_endpoints,20462
-jst_holdoff,wire_length_um,179630
+jst_holdoff,wire_length_um,177543

@@ -30,7 +30,7 @@ ECO_LIBS = $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 # the variant's layout files have no rules and are only read.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO) VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-.PHONY: eco eco-synth eco-bench eco-views eco-checks eco-views-commit eco-frozen eco-wire eco-paths
+.PHONY: eco eco-synth eco-bench eco-views eco-checks eco-views-commit eco-frozen eco-wire eco-paths eco-picture
 
 ifeq ($(FLOW_VARIANT),base)
 
@@ -161,5 +161,16 @@ $(ECO_PATHS): $(ECO_FINAL) eco/$(ECO)/new_paths.tcl
 	$(FLOW) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath eco/$(ECO)/new_paths.tcl) \
 		RUN_LOG_NAME_STEM=eco_new_paths > $@.tmp
 	mv $@.tmp $@
+
+# PICTURE
+# The final layout with the new cells, the new registers and the trigger
+# registers highlighted.
+ECO_PICTURE = $(ECO_DIR)/layout.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL) eco/$(ECO)/picture.tcl
+	DEF_FILE=$(ECO_RESULTS)/6_final.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -no_init eco/$(ECO)/picture.tcl
 
 endif

@@ -120,6 +120,13 @@ leaf nets, each at most 10.0 um from its leaf buffer. Chain 11 grows from
 383 to 392 flops and chain 12 from 383 to 407; the scan shift simulation
 passes on all 16 chains over 471 shifts.
 
+.. image:: eco-layout.png
+   :width: 600
+
+The picture (``make eco-picture``, E4) shows the cells of release 1.0 in
+grey, the copied cones and repair cells in green, the new registers in
+yellow and the trigger registers on the east edge in cyan.
+
 =============================== ========================== ==========================
 clock report (SS / TT / FF)     release 1.0 (L13)          release 1.1 (E4)
 =============================== ========================== ==========================

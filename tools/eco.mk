@@ -169,8 +169,9 @@ ECO_PICTURE = $(ECO_DIR)/layout.png
 
 eco-picture: $(ECO_PICTURE)
 
-$(ECO_PICTURE): $(ECO_FINAL) eco/$(ECO)/picture.tcl
+$(ECO_PICTURE): $(ECO_FINAL) flow/picture.tcl eco/$(ECO)/highlight.tcl
 	DEF_FILE=$(ECO_RESULTS)/6_final.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash -no_init eco/$(ECO)/picture.tcl
+		PICTURE_HIGHLIGHT=$(abspath eco/$(ECO)/highlight.tcl) \
+		openroad -exit -no_splash -no_init flow/picture.tcl
 
 endif

@@ -12,7 +12,8 @@ read_def $::env(DEF_FILE)
 # Cells, macros, pins, the clock wires once routed and the notch's blockage,
 # without the supply grid or the signal wires. The view needs the GUI, which
 # runs the commands and returns. The die is named as the area, since a fitted
-# view came out empty once the design held placement regions.
+# view came out empty once the design held placement regions. A script named
+# by PICTURE_HIGHLIGHT may change the view before it is saved.
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set die [$block getDieArea]
@@ -29,5 +30,8 @@ gui::show {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
+    source $::env(PICTURE_HIGHLIGHT)
+  }
   save_image -area $::picture_area -width 600 $::env(PICTURE)
 } false

@@ -63,12 +63,14 @@ check-floorplan: place
 # FULL SIGN-OFF (outside CI)
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views
 # and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
-# that layout with its views and checks, and runs the sign-off command on
-# both. SIGNOFF_FLAGS passes --record or --release to the runs.
-signoff: final views checks eco eco-checks
+# that layout, then the spare cells of release 1.2 on release 1.1's layout,
+# each with its views and checks, and runs the sign-off command on all three.
+# SIGNOFF_FLAGS passes --record or --release to the runs.
+signoff: final views checks eco eco-checks spares spares-checks
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS (outside CI)

@@ -25,6 +25,9 @@ target              script or bench                 input                       
                     ``scripts/liberty_compare.py``  SPEF of each corner
 =================== =============================== ============================ =======================
 
+Release 1.2 adds an eighth, the spare check ``scripts/check_spares.py``,
+which holds the spare cells to their plan (section Checks of release 1.2).
+
 ``make checks-placed`` runs the first five on the placed design, with
 parasitics estimated from the placement. ``make checks`` runs them on the
 final layout with its SPEF and ``REQUIRE_TREE=1``, and then the two checks
@@ -222,6 +225,149 @@ four-state simulation, its chain list for the scan shift and its views
 for the last two. Results go to ``build/eco/holdoff/checks``. The
 floorplan check then reads the ECO's placed DEF, which still carries the
 notch's routing blockages, against the floorplan of release 1.0.
+
+Checks of release 1.2
+---------------------
+
+``make spares-checks`` runs the seven checks on the layout of release 1.2
+(run SP1), with the make variables pointed at the variant ``spares``, the
+logic of release 1.1 and release 1.1's chain list, since the spares stay
+out of the chains. Results go to ``build/eco/spares/checks``. The
+floorplan check then reads the placed spares, and counts the scan flops
+whose clock a tie-low cell drives, the spare flops, apart from those that
+the chains must hold. Last comes the spare check.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 places clusters of spare cells in free sites of the routed
+layout, for later metal-only fixes. "Jitter-separation trigger:
+specification", section Spare cells, gives the cells of a cluster, the
+reach and the keep-outs, and ``eco/spares/plan.toml`` holds them as
+figures. ``scripts/check_spares.py`` holds the final DEF to that plan. It
+reads the DEF, the LEF of the standard cells and of the three macros, and
+the plan, and shares no code with the scripts that place the spares::
+
+    python3 scripts/check_spares.py --plan eco/spares/plan.toml --def DEF \
+        --lef LEF [--lef LEF ...] --report FILE
+
+The spares are found by name. A cluster is every component named
+``spare_cNN_...``, a spare is named after its master in lower case and an
+index (``spare_c07_nand2x1_1``), and the tie net of cluster NN is
+``spare_cNN_tie_lo``. Pin directions and cell outlines come from the LEF,
+and every distance is taken between outlines placed with their DEF
+orientation. The check holds five items:
+
+* Count. Every cluster holds exactly the plan's cells in the plan's flavour
+  (LVT), one tie-low and one tie-high cell, and nothing else. The clusters
+  are numbered from 00 without a gap, and every tie net belongs to a
+  cluster. A cluster that is missing as a whole is found this way.
+* Tie. Every input pin of every spare (signal and clock pins with
+  direction INPUT) is on its own cluster's tie net and on no other net.
+  The tie net holds exactly one driver, the output of its cluster's
+  tie-low cell, and no port, no tie-high pin and no pin of any other cell.
+* Outputs. No output pin of a spare gate or flop, and no signal pin of a
+  tie-high cell, is on a net.
+* Placement. Every spare and tie cell lies within one row, on the row's
+  site grid and in the row's orientation, and overlaps no other component,
+  fill, taps and other spares included. A macro is a component whose LEF
+  height exceeds a row's. No spare overlaps a macro's outline grown by
+  4.0 um on every side (``macro_um``), and none overlaps a macro channel. A channel is the gap
+  between two macros whose spans overlap and whose facing edges stand at
+  most 12.0 um apart (``channel_gap_um``), taken over the common span.
+* Reach. The logic cells are all components except macros, fill, decap,
+  taps, tie cells and the spares. For each one the Manhattan distance from
+  its centre to the centre of the nearest cluster flop (the SDFH of each
+  cluster) is held to 10.5 um in the control units (``limit``,
+  ``cfg_regs``, ``ingress`` and ``ring_stop``), to 57.5 um when the centre
+  lies in a macro channel, and to 15.5 um elsewhere. Each lane receiver
+  must also have a cluster flop whose centre lies in the bounding box of
+  its cells.
+
+A control cell in a channel is held to the channel's reach, because no
+spare may stand in a channel, so a cell deep inside one is reached from the
+channel's mouth. These cells are reported as a group of their own.
+
+The report prints one line per item, PASS or FAIL with its figures, the
+first eight findings below a failure, and a last line with the
+counts of passed and failed items. The exit status is 0 only when all five
+pass. A missing or unreadable input, a DEF section that is not found, a
+line that cannot be parsed, a section whose declared count differs from
+its contents, and a layout without spares fail every item as not run.
+The check takes about 2 s on the final DEF.
+
+Spare check results
+^^^^^^^^^^^^^^^^^^^
+
+On the final layout of release 1.2 (run SP1) all five items pass:
+
+========= ===============================================================
+item      figures
+========= ===============================================================
+count     54 clusters (c00 to c53) of 14 cells, 756 cells in all
+tie       1,458 of 1,458 spare inputs on their own tie net, 54 tie nets
+outputs   none of the 702 spare outputs and tie-high pins on a net
+placement 756 cells legal, nearest macro 4.002 um, 9 macro channels
+reach     33,815 logic cells, largest distance in the table below
+========= ===============================================================
+
+=================== ======== ======== =====================================
+group               largest  limit    cell
+=================== ======== ======== =====================================
+other               15.44 um 15.5 um  ``trackers[3].pj.cosine[2][2]$_DFF_P_``
+control             10.48 um 10.5 um  ``cfg_regs.cfg_fcw[76]$_SDFFE_PP0P_``
+channel             45.93 um 57.5 um  ``ddj._1759_``
+control in channels 40.23 um 57.5 um  ``ingress._2899_``
+=================== ======== ======== =====================================
+
+Lane receivers 0 to 3 hold the flops of clusters c38, c37, c19, and c07
+and c14. Of the 5,495 control cells 229 lie in channels.
+
+Spare check seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/check_spares_faults.sh`` makes each bad copy of a final DEF in a
+scratch directory and runs the check on it. A fault is caught when the
+run exits 1 and each named item, which passed on the clean layout, fails.
+The faults go into the cluster whose flop lies inside lane receiver 0
+(c38 on this layout). The driver exits 1 when any fault is missed::
+
+    scripts/check_spares_faults.sh DEF SCRATCH_DIR LEF [LEF ...]
+
+It takes about 16 s (``make spares-check-faults``). Every fault was
+caught on the final layout of release 1.2 (run SP1):
+
+============================================ ========= ==================================================
+bad input                                    item      result
+============================================ ========= ==================================================
+the 14 components of c38 removed             count     53 clusters, ``clusters missing from the
+                                                       numbering: 38``, ``tie net spare_c38_tie_lo has
+                                                       no cluster``
+the same                                     reach     88 other cells beyond 15.5 um, the farthest
+                                                       ``lanes[0].lane_rx._148_`` at 23.98 um, and no
+                                                       cluster flop inside ``lanes[0].lane_rx``
+input A of ``spare_c38_xor2x1_0`` taken off  tie       1,457 of 1,458 inputs tied,
+its tie net                                            ``spare_c38_xor2x1_0 A is on no net``
+output Y of ``spare_c38_xor2x1_0`` added to  outputs   ``spare_c38_xor2x1_0 Y is on _0001_``
+net ``_0001_``
+``spare_c38_invx2_0`` moved onto the origin  placement 754 of 756 cells legal,
+of the cluster's flop                                  ``spare_c38_invx2_0 overlaps spare_c38_sdfhx1_0``
+every spare removed                          input     ``no spare cells in the layout``
+NETS section removed                         input     ``DEF has no NETS section``
+a line that is not a component added to      input     ``unparsed component: placed elsewhere``
+COMPONENTS
+a DEF path that does not exist               input     ``cannot read DEF``
+============================================ ========= ==================================================
+
+Each run exited 1, and the four input faults failed every item as not run.
+By hand, on further copies of the same DEF, the check also failed on
+``spare_c38_invx2_0`` moved into the channel between the two linearization
+tables (``lies in a macro channel``), 2.112 um from ``lin.ref_table.macro``,
+and 1 nm off the site grid in the wrong orientation (``is N in a FS row``).
+Each of these also overlapped the fill at its new place. It failed on a
+logic pin, a tie-high output and a port added to ``spare_c38_tie_lo``, and
+on input A of ``spare_c38_xor2x1_0`` moved to a logic net
+(``spare_c38_xor2x1_0 A is on _0001_``).
 
 Seen to fail
 ------------

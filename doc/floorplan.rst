@@ -395,6 +395,39 @@ The kit defines no OVERLAP layer, so the abstract's SIZE is the bounding
 box and the notch shows only as the absence of blockages there. The
 parent must allow the PHY into the block's bounding box in the notch.
 
+Spare cells
+-----------
+
+Release 1.2 puts 54 clusters of spare cells (the specification, section
+Spare cells) into the fill of release 1.1's routed layout; the picture in
+the ECO record of release 1.2 shows them. ``eco/spares/plan.py`` chooses
+the places on the final DEF of release 1.1 and writes them with the fill
+that each spare takes. The flop of a cluster goes first, on a run of fill
+as wide as it, and the other cells go into the nearest runs that fit them,
+within eight rows: the clusters span 1.1 to 4.3 um across and 0.3 to
+3.2 um up (run SP1). A site takes no spare
+
+* outside the rows, or within 4 um of a macro (the rows' 2 um cut and the
+  placer's 2 um soft halo);
+* in a channel between two macros that face each other at most 12 um
+  apart: the logic channels of the three facing pairs of the north row
+  (10.8 um wide), and the gaps between back-to-back macros;
+* under an M1 wire of release 1.1, or for the flop and the XOR and XNOR
+  gates, which have shapes of their own on M2, under any M2 wire; other
+  gates go only where at most two of the row's M2 tracks carry wires.
+
+The last rule keeps the router from having to move release 1.1's wires to
+reach the spares' pins. The tie nets are then routed in a session of their
+own, on a copy of the placed layout in which every routed net of release
+1.1 is special wiring of the same shapes, so that the router takes them as
+fixed metal; their wires are then drawn into the placed database, and the
+rest of the freed fill is filled again. A spare whose pins the router can't
+reach, or whose tie net it leaves with a violation, goes on an avoid list,
+and the clusters are planned again (run SP1 needed one try, with no site
+avoided). A first plan of 49 clusters, made before the M2 rule and
+routed with every other net free, had the router move 66 nets of release
+1.1 aside, a clock leaf net among them.
+
 Checks
 ------
 
@@ -435,3 +468,9 @@ stopped the floorplan with the pin centres of 0.25 and 0.5, and the Gray
 bus search stopped on a placed database in which one bus's first stages
 had been renamed (seven buses found). The final DEF of L13, which carries
 no routing blockages, fails the notch check on every layer.
+
+From release 1.2 the chain cover counts apart the scan flops whose clock
+a tie-low cell drives, the spare flops, which stay out of the chains; the
+others must all be in a chain. The metal-only trial's layout, in which one
+spare flop takes a real clock, fails it (``the chains hold 4626 of 4627
+scan flops``).

@@ -286,6 +286,123 @@ No logic is added to reach a size. The locked ``cells`` ceiling of
 60,000 is twice the corrected size, and guards against a runaway
 synthesis.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a fault found
+after the base layers are made can be mended by a change of the metal and
+via layers alone. Release 1.2 adds them as an ECO on the routed layout of
+release 1.1, in the free sites, and changes no cell, net or wire of 1.1.
+The plan below is held in ``eco/spares/plan.toml``; ``eco/spares/plan.py``
+places the clusters from it, and the spare check (the project checks note,
+section Spare cells) holds the final layout to it.
+
+Mix
+~~~
+
+The fixes that this block is likely to need are small changes to control
+logic: an enable added or dropped, a polarity turned, a register bit or a
+counter bit added, a select between two values. The holdoff change of
+release 1.1, the one change made so far, touched only the limit unit and
+the configuration registers, and its 290 gates were AND-OR selects
+(AO21, AO32, AO221, AO222, AO331, AO332 and one AOI22: 161), inverters (48),
+OR-AND-inverts (OAI21, OAI22: 34), wide ANDs and ORs (45) and 2-input
+NANDs and NORs (2), with 33 scan flops (the ECO record of release 1.1).
+A wide select can be built from 2-input selects, and any function from
+NANDs, NORs and inverters, so one cluster holds:
+
+=========== ===== =========================================================
+cell        count use in a fix
+=========== ===== =========================================================
+SDFHx1      1     register or counter bit; the design's scan flop
+XOR2x1      1     counter bit, compare, polarity under control
+XNOR2x1     1     compare, polarity under control
+AO22x1      1     2:1 select (with an inverter for the select), hold select
+AO21x1      1     AND-OR: an enable, a select with a hold
+OA21x2      1     OR-AND: the enable of a set or a clear
+NAND2x1     2     enable, gating, a carry
+NOR2x1      1     enable, clear
+INVx2       2     polarity, the complement of a select
+BUFx4       1     drive for a long wire of a fix
+TIELOx1     1     ties every input of the cluster low
+TIEHIx1     1     unconnected: the high level that a fix may need
+=========== ===== =========================================================
+
+All are LVT, the flavour of the fill, taps, tie cells and hold buffers.
+Most of the logic is RVT, which synthesis chose for area; a spare must
+drive the extra wire of a fix, and at SS an LVT gate is the faster one. A
+metal-only change can't change a flavour later. The gates have the
+smallest drive that the layout flow may use (its dont-use list bars the
+drives under x1), with x2 for the inverters and x4 for the buffer, which
+drive the longest wires.
+
+Count
+~~~~~
+
+A cluster is 12 spares and 2 tie cells, 5.9 um of row. The count follows
+from the number of clusters that the reach below asks for: 54 clusters,
+648 spares, 1.92% of the 33,815 logic cells of release 1.1, within the 1%
+to 2% that is usual, and 108 tie cells (the plan report of run SP1, in
+the ECO record of release 1.2).
+
+Reach
+~~~~~
+
+A fix taps a net, runs a wire to a spare and a wire from the spare back to
+the load. With a cluster within R of the load, both wires are about R long.
+At SS the driver of the tapped net pays the first wire's capacitance and
+the spare pays the second's, and both wires add their own RC delay:
+
+    added delay = c (k_driver + k_spare) R + r c R^2
+
+with r and c the signal wire's resistance and capacitance per micron
+(0.0323 kohm/um and 0.173 fF/um, the flow's estimate), k_driver the
+delay per fF of the most common logic cell of the layout (SDFHx1, RVT,
+6.02 ps/fF at SS) and k_spare that of the weakest spare gate (AO22x1,
+4.51 ps/fF). The wires of a fix may add 30 ps at SS: with the spare's own
+delay (17 to 40 ps at SS), a one-gate fix then costs 50 to 70 ps on a
+core_clk path of 1,000 ps. That gives R = 15.5 um (rounded down to half a
+micron). In the control units (limit, configuration registers, ingress,
+ring stop), where fixes are likeliest, the wires may add 20 ps, which
+gives 10.5 um. Distances are Manhattan, from cell centre to the centre of
+a cluster's flop, and every logic cell lies within its reach of a cluster,
+except in the macro channels below.
+
+Placement
+~~~~~~~~~
+
+Clusters go only into free sites (the rows' fill), legal on the rows and
+powered by their rails, at least 4 um from every macro (the rows' cut and
+the placer's soft halo, 2 um each) and never in a channel between two
+macros that face each other at most 12 um apart (the three logic channels
+of the north row and the gaps between back-to-back macros). The logic in
+those channels, 2,893 cells, mostly ddj logic between the pattern banks,
+is reached through the channel's mouth: its reach is R plus the depth of
+the deepest channel (42 um), 57.5 um. The farthest of those cells lies
+45.9 um from a cluster (run SP1), and a fix there pays about 95 ps of wire
+at SS by the formula above, three times the budget. Each lane zone holds one cluster, for a fix on a lane
+clock. The clusters are chosen greedily, the next one where it brings the
+most cells within their reach, among places where a flop fits. Release
+1.1's wires stay where they are, so a spare goes only where no M1 wire
+passes, a cell with shapes on M2 (the flop, XOR2 and XNOR2) only where no
+M2 wire passes over it, and any other gate only where at most two of the
+row's M2 tracks carry wires over it.
+
+Tie-off
+~~~~~~~
+
+Every input of every spare, the flop's clock, scan enable, scan input and
+data included, is tied low through the tie-low cell of its cluster, one tie
+net a cluster. No spare output is connected. A metal-only fix takes a pin
+off its tie net and wires it to the nets of the fix. The spare flops stay
+out of the scan chains: a flop whose clock is tied low can't shift, and
+stitching it in would change release 1.1's netlist. The cost is that a
+flop that a fix takes into use is not scan-tested unless the fix also
+wires it into a chain (its SI from a chain neighbour, its SE from
+scan_en, which metal alone can do), and the spares add nothing to the
+chains' length. The spares and tie cells add 0.97 uW of leakage at TT
+(17.9 nW a cluster, from the LVT Liberty of the typical corner).
+
 Status
 ------
 
@@ -298,3 +415,6 @@ Trigger holdoff) as an ECO on the routed layout of release 1.0. The
 frozen RTL stays as it is, so that make rebuilds release 1.0, and the
 change is the patch ``eco/holdoff/holdoff.patch``, which adds 33 flops
 and about 290 gates to the limit unit and the configuration registers.
+
+Release 1.2 adds the spare cells of section Spare cells as an ECO on the
+routed layout of release 1.1, with the same logic.

@@ -402,11 +402,32 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     fail "chain $chain ends on the synchronizer stage [lindex $flops end]"
   }
 }
+# The spare flops of release 1.2 have their clock tied low and stay out of
+# the chains (specification, section Spare cells): a scan flop whose clock
+# net is driven by a tie-low cell is counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [$inst findITerm SI] != "NULL" } {
+  if { [$inst findITerm SI] == "NULL" } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if { $clock_net != "NULL" } {
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] && [string match "TIELO*" [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+  }
+  if { $tied } {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
+}
+if { $spare_flops > 0 } {
+  puts "Spare flops with the clock tied low, out of the chains: $spare_flops"
 }
 if { $stitched != $scan_flops } {
   fail "the chains hold $stitched of $scan_flops scan flops"

@@ -300,9 +300,10 @@ spares-checks: spares-views
 spares-check-faults: $(SPARES_FINAL)
 	scripts/check_spares_faults.sh $(SPARES_RESULTS)/6_final.def $(SPARES_DIR)/check_faults $(SPARES_LEFS)
 
+# Only the Liberty views differ from release 1.1's
 spares-views-commit: spares-views
 	mkdir -p views/$(SPARES)
-	cp $(addprefix $(SPARES_VIEWS_DIR)/,$(filter-out $(TOP).lef,$(COMMITTED_VIEWS))) views/$(SPARES)/
+	cp $(addprefix $(SPARES_VIEWS_DIR)/,$(filter %.lib,$(COMMITTED_VIEWS))) views/$(SPARES)/
 
 endif
 
@@ -343,3 +344,15 @@ $(SPARES_PICTURE): $(SPARES_FINAL) flow/picture.tcl eco/$(SPARES)/highlight.tcl
 	DEF_FILE=$(SPARES_RESULTS)/6_final.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		PICTURE_HIGHLIGHT=$(abspath eco/$(SPARES)/highlight.tcl) \
 		openroad -exit -no_splash -no_init flow/picture.tcl
+
+# RELEASE 1.2'S TIMING VIEWS AGAINST RELEASE 1.1'S
+SPARES_LIBERTY_DIFF = $(SPARES_DIR)/liberty_diff.txt
+
+.PHONY: spares-liberty-diff
+
+spares-liberty-diff: spares-views eco/$(SPARES)/liberty_diff.py
+	for corner in slow fast; do \
+		python3 eco/$(SPARES)/liberty_diff.py views/holdoff/$(TOP)_$$corner.lib $(SPARES_VIEWS_DIR)/$(TOP)_$$corner.lib; \
+	done > $(SPARES_LIBERTY_DIFF).tmp
+	mv $(SPARES_LIBERTY_DIFF).tmp $(SPARES_LIBERTY_DIFF)
+	cat $(SPARES_LIBERTY_DIFF)

@@ -404,8 +404,8 @@ the ECO record of release 1.2 shows them. ``eco/spares/plan.py`` chooses
 the places on the final DEF of release 1.1 and writes them with the fill
 that each spare takes. The flop of a cluster goes first, on a run of fill
 as wide as it, and the other cells go into the nearest runs that fit them,
-within eight rows: the clusters span 1.1 to 4.3 um across and 0.3 to
-3.2 um up (run SP1). A site takes no spare
+within eight rows: the clusters span 1.2 to 5.4 um across and 0.8 to
+3.0 um up (run SP1). A site takes no spare
 
 * outside the rows, or within 4 um of a macro (the rows' 2 um cut and the
   placer's 2 um soft halo);

@@ -63,6 +63,30 @@ routed layout of release 1.0 (run E4 in ``runs/``). For the parent:
 * with ``holdoff`` at 0, its reset value, the block behaves as release
   1.0 at every port.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 54 clusters of spare cells (the specification, section
+Spare cells) in the free sites of release 1.1's routed layout (run SP1 in
+``runs/``), so that a later fix can be made in the metal and via layers
+alone. Its logic, netlist of release 1.1's cells, placement, clock trees
+and routing are release 1.1's; only the spares, their tie cells and their
+54 tie nets are new. For the parent:
+
+* the abstract is unchanged: the LEF that ``make spares-views`` writes
+  equals ``views/jst.lef``;
+* the SDC of both modes and the Gray-bus report equal release 1.1's in
+  ``views/holdoff``. ``views/spares`` holds the Liberty views of release
+  1.2, whose tables agree with release 1.1's within 0.81 ps at SS and
+  0.34 ps at FF, the most at ``trig_event[17]``'s clock-to-output, with
+  other breakpoints in 308 and 120 of their 1,198 tables
+  (``make spares-liberty-diff``, run SP1);
+* the spares add 0.97 uW of leakage at TT and draw no other current;
+* the 54 spare flops stay out of the scan chains, which are release 1.1's;
+* ``make spares-views`` writes the netlist, SPEF and GDS into
+  ``build/eco/spares/views``. The netlist holds the spares with their
+  inputs on the tie nets and their outputs open.
+
 Outline and notch
 -----------------
 

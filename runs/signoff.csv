@@ -29,3 +29,18 @@ jst_holdoff,setup_slack_ns,0.02933
 jst_holdoff,synth_cells,30077
 jst_holdoff,timed_endpoints,20462
 jst_holdoff,wire_length_um,177543
+jst_spares,bench_edges_per_cycle,1
+jst_spares,bench_trigger_latency_cycles,10
+jst_spares,cell_area_um2,4947.99
+jst_spares,core_area_um2,15256.5
+jst_spares,die_area_um2,16803.2
+jst_spares,excepted_endpoints,1076
+jst_spares,exceptions,9
+jst_spares,hold_slack_ns,0.013017
+jst_spares,max_delays_ns,0.8
+jst_spares,period_ns,1
+jst_spares,power_mw,74.3292
+jst_spares,setup_slack_ns,0.029054
+jst_spares,synth_cells,30077
+jst_spares,timed_endpoints,20462
+jst_spares,wire_length_um,177933

@@ -43,13 +43,17 @@ figure = "nets_rerouted"
 max = 54
 
 # COMMITTED VIEWS
-# The abstract of release 1.0 stands for release 1.2.
+# The abstract of release 1.0, and the SDC and Gray-bus report of release
+# 1.1, stand for release 1.2. Its Liberty views are its own, in views/spares:
+# written from the layout with the tie wires, their tables have other
+# breakpoints in places and differ from release 1.1's by up to 0.81 ps, more
+# than the command's tolerance (make spares-liberty-diff, ECO record).
 [[rebuilt]]
 committed = "views/jst.lef"
 built = "build/eco/spares/views/jst.lef"
 
 [[rebuilt]]
-committed = "views/holdoff/jst_*.lib"
+committed = "views/spares/jst_*.lib"
 built = "build/eco/spares/views/jst_*.lib"
 
 [[rebuilt]]

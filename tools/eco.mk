@@ -41,17 +41,19 @@ eco-synth: $(ECO_SYNTH)
 # SOURCES
 # The patch is applied to a copy of rtl/, tb/ and design.json. The copy's
 # design file names its sources by their path from the project.
+COPY_DESIGN = python3 -c 'import json, sys; \
+	design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	design["files"] = [prefix + name for name in design["files"]]; \
+	design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	design["model"] = prefix + design["model"]; \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)'
+
 $(ECO_DESIGN): $(ECO_PATCH) design.json $(DESIGN_FILES) $(wildcard tb/*.sv)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb design.json $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 -c 'import json, sys; \
-		design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-		design["files"] = [prefix + name for name in design["files"]]; \
-		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-		design["model"] = prefix + design["model"]; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	$(COPY_DESIGN) \
 		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 # BENCH, COVERAGE AND MUTANTS OF THE CHANGED RTL (in CI)

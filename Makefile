@@ -17,6 +17,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/single.mk
 
 # COMMITTED VIEWS
 # The text views are kept under views/, and each whole sign-off run holds them
@@ -64,13 +65,15 @@ check-floorplan: place
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views
 # and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
 # that layout, then the spare cells of release 1.2 on release 1.1's layout,
-# each with its views and checks, and runs the sign-off command on all three.
-# SIGNOFF_FLAGS passes --record or --release to the runs.
-signoff: final views checks eco eco-checks spares spares-checks
+# each with its views and checks, then the single-shot trigger of release 1.3
+# in the metal of release 1.2's layout, and runs the sign-off command on all
+# four. SIGNOFF_FLAGS passes --record or --release to the runs.
+signoff: final views checks eco eco-checks spares spares-checks single single-checks
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SINGLE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS (outside CI)

@@ -35,8 +35,9 @@ scan_out[15:0]       out              scan chain outputs (low in the RTL)
 ==================== ====== ========= ====================================================
 
 Every output is driven by a flop. ``trig_valid`` has no handshake: an
-event is never held back or repeated. From release 1.1 a trigger holdoff
-can suppress an event, which then never reaches the ports.
+event is never held back or repeated. From release 1.1 a trigger holdoff,
+and from release 1.3 the single-shot mode, can suppress an event, which
+then never reaches the ports.
 
 Lane word
 ---------
@@ -142,7 +143,8 @@ Merge timestamp
   timestamp of a record is the low 16 bits of the number of the edge that
   loads it into the merged record register. The trigger of a record is
   loaded into trig_valid by edge timestamp + 10, exactly, unless a
-  holdoff suppresses it (Trigger holdoff).
+  holdoff (Trigger holdoff) or the single-shot mode (Single-shot trigger)
+  suppresses it.
 
 Record pipeline
 ---------------
@@ -278,6 +280,63 @@ a record that gives a strobe.
 * A strobe that is not suppressed keeps the latency of release 1.0, and
   every edge record is still taken in its cycle.
 
+Single-shot trigger
+-------------------
+
+From release 1.3 the block has a single-shot mode, the single
+acquisition of an oscilloscope: the trigger fires once and then waits
+until the acquisition controller re-arms it.
+
+* ``single`` (control bit 7) selects the mode. It is written by every
+  control write, like ``trig_enable``, resets to 0 and reads back.
+* ``arm`` (control bit 10) arms the block when a control write carries it
+  at 1. Like ``cal_start`` and ``error_clear`` it is a command: it is not
+  stored and reads 0.
+* ``armed`` (status bit 7) reads the armed state while ``single`` is 1,
+  and 0 while ``single`` is 0.
+
+The armed state is set by a control write with ``arm`` at 1, whatever the
+other bits of that write. While ``single`` is 1, a strobe clears it in
+the strobe's own cycle: the core_clk edge that raises trig_valid also
+disarms. Core reset clears it. Nothing else changes it: no other control
+write (``trig_enable``, ``pj_enable``, ``cal_start``, ``error_clear``, or
+``single`` itself), no write to another register, no ring reset and no
+calibration. So the controller's ordinary control writes never re-arm the
+trigger by accident. While ``single`` is 0 strobes do not disarm, and an
+``arm`` written then is kept for when ``single`` is set.
+
+While ``single`` is 1 and the block is not armed, a record that triggers
+is suppressed exactly as inside a holdoff (Trigger holdoff): trig_valid
+stays 0, trig_event keeps the record of the last strobe, ``events`` does
+not advance, and processing (mean square, weights, pattern averages)
+goes on unchanged. A suppressed record neither starts nor extends a
+holdoff.
+
+* With a holdoff: a strobe needs both the holdoff to be over and, while
+  ``single`` is 1, the armed state. A re-arm during a holdoff gives no
+  strobe before the holdoff ends; the first triggering record after it
+  strobes and disarms.
+* A re-arm and a disarming strobe in the same core cycle: the re-arm
+  wins, and the block stays armed after that strobe.
+* The cycle in which a write takes effect is not seen at the ports. A
+  strobe given within 10 core cycles after the ring_clk edge at which the
+  re-arming write's frame ends may come before the write, in its cycle
+  or after it, so it may leave the block armed or disarmed; a triggering
+  record in that window while the block was disarmed may be suppressed
+  or strobe. A read of ``armed`` after the window tells which.
+* Clearing ``single`` while disarmed lets the next triggering record
+  strobe, as in release 1.2.
+* With ``single`` at 0 and ``arm`` never written, trig_valid, trig_event
+  and every register read are those of release 1.2, cycle for cycle. The
+  trigger latency of a strobe that is not suppressed (10 core cycles from
+  the merged record register) and the throughput do not change.
+
+To take one acquisition, the controller writes control with
+``trig_enable``, ``single`` and ``arm`` at 1, waits for trig_valid (or
+polls ``armed`` until it reads 0), reads the event, and writes control
+again with ``arm`` at 1 for the next one. Its other control writes keep
+``single`` at 1 and ``arm`` at 0.
+
 Calibration
 -----------
 
@@ -359,9 +418,10 @@ addresses are ignored, and those read 0.
 ======= ============= ========= ==================================================
 address name          reset     fields
 ======= ============= ========= ==================================================
-0x00    control       0         [0] trig_enable, [1] pj_enable, [8] cal_start
-                                (write 1, reads 0), [9] error_clear (write 1,
-                                reads 0)
+0x00    control       0         [0] trig_enable, [1] pj_enable, [7] single
+                                (from release 1.3), [8] cal_start (write 1,
+                                reads 0), [9] error_clear (write 1, reads 0),
+                                [10] arm (write 1, reads 0; from release 1.3)
 0x01    cal_config    0         [2:0] cal_k, N = 2^(8 + cal_k)
 0x02    tie_config    4         [3:0] tie_shift
 0x03    ddj_config    0x1008    [3:0] s_max, [15:8] min_count
@@ -380,7 +440,8 @@ Status registers, read only:
 address name          fields
 ======= ============= ==========================================================
 0x10    status        [0] tables_valid, [1] cal_busy, [2] aligned,
-                      [3] error (any bit of errors)
+                      [3] error (any bit of errors), [7] armed (0 while
+                      single is 0; from release 1.3)
 0x11    errors        sticky: [3:0] tag break per lane, [7:4] marker or idle
                       out of place per lane, [8] marker timeout,
                       [12:9] lane reset per lane, [13] empty buffer
@@ -412,7 +473,8 @@ cycles of the domain's clock after the input changes.
 reset        minimum    effect of this reset alone
 ============ ========== ========================================================
 core_rst_n   50 ns      Configuration to its defaults, without a load, and
-                        a trigger holdoff in progress ends.
+                        a trigger holdoff in progress ends. The single-shot
+                        trigger is disarmed.
                         tables_valid, errors, counters, pattern history,
                         phases, weights and ms cleared. Every lane buffer is
                         emptied on both sides, and a ring handshake in
@@ -477,4 +539,16 @@ end of a holdoff write's frame              the new value, the order is free; ev
 holdoff written during a holdoff            the holdoff in progress keeps its length
 core reset during a holdoff                 holdoff ends, the register reads 0
 calibration started during a holdoff        the holdoff runs to its end
+a record triggers while single is 1 and the suppressed, the block stays disarmed
+block is disarmed
+arm written during a holdoff                the holdoff runs to its end, then the
+                                            first triggering record strobes
+arm written in the cycle of a disarming     the re-arm wins: the block stays armed
+strobe
+a strobe within 10 core cycles after the    the block may be left armed or
+end of an arming write's frame              disarmed; a read of armed tells which
+control write with arm at 0 while disarmed  the block stays disarmed, whatever the
+(trig_enable, pj_enable, cal_start,         other bits
+error_clear, single)
+core reset while armed                      disarmed, single reads 0
 =========================================== ==========================================

@@ -21,7 +21,7 @@ COMPONENT_OPTIONS = {"SOURCE", "WEIGHT", "HALO", "ROUTEHALO", "REGION", "EEQMAST
                      "PROPERTY", "MASKSHIFT"}
 SWAPPED = {"E", "W", "FE", "FW"}
 DETAIL_LINES = 8
-CHECKS = ("count", "tie", "outputs", "placement", "reach")
+CHECKS = ("count", "tie", "outputs", "in use", "placement", "reach")
 
 
 class InputError(Exception):
@@ -259,6 +259,12 @@ def run(args, lines, results):
         raise InputError(f"plan lacks {error}")
     wanted[tie_low] += 1
     wanted[tie_high] += 1
+    in_use = set()
+    if args.in_use:
+        try:
+            in_use = {line.strip() for line in open(args.in_use) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            raise InputError(f"cannot read the spares in use {args.in_use}: {error.strerror}")
 
     sites, cells = read_lef(args.lef)
     units, rows, components, nets = read_def(args.def_file)
@@ -368,6 +374,8 @@ def run(args, lines, results):
                     problems.append(f"{net}: {component} is not in the layout")
                 elif i not in members:
                     problems.append(f"{net}: {component} {pin} is not a spare of cluster {number}")
+                elif component in in_use:
+                    problems.append(f"{net}: {component} {pin} is a spare in use")
                 elif masters[i] == tie_low and pin in signal_pins(cells[tie_low], "OUTPUT"):
                     drivers += 1
                 elif masters[i] == tie_low or masters[i] == tie_high:
@@ -381,7 +389,7 @@ def run(args, lines, results):
                 if pin_nets.get((names[i], pin), []) != [net]:
                     problems.append(f"{names[i]} {pin} on {pin_nets.get((names[i], pin)) or 'no net'}")
         for i in sorted(members):
-            if masters[i] in (tie_low, tie_high):
+            if masters[i] in (tie_low, tie_high) or names[i] in in_use:
                 continue
             for pin in signal_pins(cells[masters[i]], "INPUT"):
                 inputs += 1
@@ -393,8 +401,8 @@ def run(args, lines, results):
                 else:
                     problems.append(f"{names[i]} {pin} is on {' '.join(on)}")
     results["tie"] = not problems and inputs > 0
-    lines.append(f"{'PASS' if results['tie'] else 'FAIL'} tie: {tied} of {inputs} spare inputs on their "
-                 f"cluster's tie net, {len(clusters)} tie nets checked")
+    lines.append(f"{'PASS' if results['tie'] else 'FAIL'} tie: {tied} of {inputs} inputs of the spares not in use "
+                 f"on their cluster's tie net, {len(clusters)} tie nets checked")
     details(lines, problems)
 
     # OPEN OUTPUTS
@@ -402,7 +410,7 @@ def run(args, lines, results):
     outputs = 0
     for i in spares:
         cell = cells[masters[i]]
-        if masters[i] == tie_low:
+        if masters[i] == tie_low or names[i] in in_use:
             continue
         if masters[i] == tie_high:
             pins = signal_pins(cell, "INPUT") + signal_pins(cell, "OUTPUT") + signal_pins(cell, "INOUT")
@@ -415,7 +423,35 @@ def run(args, lines, results):
                 problems.append(f"{names[i]} {pin} is on {' '.join(on)}")
     results["outputs"] = not problems and outputs > 0
     lines.append(f"{'PASS' if results['outputs'] else 'FAIL'} outputs: {len(problems)} of {outputs} "
-                 f"spare outputs and tie-high pins on a net")
+                 f"outputs of the spares not in use and tie-high pins on a net")
+    details(lines, problems)
+
+    # SPARES IN USE
+    # A spare that a change took has every input on a net other than a tie net
+    # and every output driving a pin.
+    problems = []
+    for name in sorted(in_use - set(index)):
+        problems.append(f"{name} is not in the layout")
+    used = [index[name] for name in sorted(in_use) if name in index]
+    for i in used:
+        if not SPARE_NAME.match(names[i]) or masters[i] in (tie_low, tie_high):
+            problems.append(f"{names[i]} is not a spare gate or flop")
+            continue
+        for pin in signal_pins(cells[masters[i]], "INPUT"):
+            on = pin_nets.get((names[i], pin), [])
+            if not on:
+                problems.append(f"{names[i]} {pin} is on no net")
+            elif any(TIE_NET.match(net) for net in on):
+                problems.append(f"{names[i]} {pin} is still on {' '.join(on)}")
+        for pin in signal_pins(cells[masters[i]], "OUTPUT"):
+            on = pin_nets.get((names[i], pin), [])
+            if not on or all(len(nets[net]) < 2 for net in on):
+                problems.append(f"{names[i]} {pin} drives nothing")
+    results["in use"] = not problems
+    by_type = Counter(masters[i][:-len(suffix)] for i in used if masters[i].endswith(suffix))
+    lines.append(f"{'PASS' if not problems else 'FAIL'} in use: {len(used)} spares in use "
+                 f"({', '.join(f'{m} {n}' for m, n in sorted(by_type.items())) or 'none'}), "
+                 f"{len(spares) - len(used)} cells still tied or open")
     details(lines, problems)
 
     # PLACEMENT
@@ -517,6 +553,20 @@ def run(args, lines, results):
             lanes.append(f"{prefix.rstrip('.')} c{'/c'.join(held)}")
         else:
             problems.append(f"no cluster flop inside the cells of {prefix.rstrip('.')}")
+    if in_use:
+        free = [k for k, (_, i) in enumerate(flops) if names[i] not in in_use]
+        left = np.full(len(points), np.inf)
+        for start in range(0, len(points), 4096):
+            block = points[start:start + 4096]
+            left[start:start + 4096] = np.abs(block[:, None, :] - flop_centres[free][None, :, :]).sum(axis=2).min(axis=1)
+        left /= units
+        notes = []
+        for group, (mask, limit_name) in groups.items():
+            if mask.any():
+                worst = int(np.argmax(np.where(mask, left, -1)))
+                notes.append(f"{group} {left[worst]:.2f} um ({int((mask & (left > limits[limit_name] + 1e-9)).sum())} "
+                             f"beyond {limits[limit_name]} um)")
+        lines.append(f"note: reach of the {len(free)} spare flops not in use: {', '.join(notes)}")
     results["reach"] = not problems
     lines.append(f"{'PASS' if not problems else 'FAIL'} reach: {len(points)} logic cells "
                  f"({int(control.sum())} control, {int(in_channel.sum())} in channels), "
@@ -530,6 +580,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--in-use", help="the spares that a change took, one name a line")
     args = parser.parse_args()
 
     lines = ["# generated by scripts/check_spares.py",

@@ -152,9 +152,22 @@ single-checks: single-views $(SINGLE_SYNTH)
 	$(SINGLE_SPARE_CHECK) || status=1; \
 	exit $$status
 
+# Only the Liberty views differ from release 1.2's
 single-views-commit: single-views
 	mkdir -p views/$(SINGLE)
-	cp $(addprefix $(SINGLE_VIEWS_DIR)/,$(filter-out $(TOP).lef,$(COMMITTED_VIEWS))) views/$(SINGLE)/
+	cp $(addprefix $(SINGLE_VIEWS_DIR)/,$(filter %.lib,$(COMMITTED_VIEWS))) views/$(SINGLE)/
+
+# RELEASE 1.3'S TIMING VIEWS AGAINST RELEASE 1.2'S
+SINGLE_LIBERTY_DIFF = $(SINGLE_DIR)/liberty_diff.txt
+
+.PHONY: single-liberty-diff
+
+single-liberty-diff: single-views eco/spares/liberty_diff.py
+	for corner in slow fast; do \
+		python3 eco/spares/liberty_diff.py views/spares/$(TOP)_$$corner.lib $(SINGLE_VIEWS_DIR)/$(TOP)_$$corner.lib; \
+	done > $(SINGLE_LIBERTY_DIFF).tmp
+	mv $(SINGLE_LIBERTY_DIFF).tmp $(SINGLE_LIBERTY_DIFF)
+	cat $(SINGLE_LIBERTY_DIFF)
 
 endif
 

@@ -43,7 +43,27 @@ max = 0
 figure = "nets_rerouted"
 max = 34
 
-# COMMITTED VIEWS (to come)
+# COMMITTED VIEWS
+# The abstract of release 1.0 and the SDC and Gray-bus report of release 1.1
+# stand for release 1.3. Its Liberty views are its own, in views/single: the
+# fix's wires change tables of release 1.2's by up to 0.32 ps and give 268 of
+# them other breakpoints, beyond the command's tolerance (make
+# single-liberty-diff, ECO record).
+[[rebuilt]]
+committed = "views/jst.lef"
+built = "build/eco/single/views/jst.lef"
+
+[[rebuilt]]
+committed = "views/single/jst_*.lib"
+built = "build/eco/single/views/jst_*.lib"
+
+[[rebuilt]]
+committed = "views/holdoff/jst_*.sdc"
+built = "build/eco/single/views/jst_*.sdc"
+
+[[rebuilt]]
+committed = "views/holdoff/jst_gray_bus.txt"
+built = "build/eco/single/views/jst_gray_bus.txt"
 
 
 # BENCH

@@ -131,7 +131,10 @@ with Vt and size ignored, only 14% to 48% of a unit's cells keep their cone.
 The 1.0 figures match the record (ingress 2,660, trackers 4,115 against
 4,124). The record's 1.1 ingress figure of 2,760 did not reproduce: the study gets
 2,656. Also, `runs/eco-1.rst` gives release 1.0 as 29,841 cells synthesized,
-where `make synth` gives 29,851. Both were typing slips, and the record now gives 2,656 and 29,851.
+where `make synth` gives 29,851. The ingress figure was a typing slip, and the record now gives 2,656.
+The two cell counts are both right: 29,851 counts the netlist's instances with the ten macros, as
+synthesis prints it, and 29,841 its standard cells, as sign-off's `synth_cells` does. The record now
+names the second as standard cells. The cell counts in this log are instances.
 
 Within one run, the four `lane_rx` instances have the same RTL and the same
 constraints, yet come out as four variants (`jst_lane_rx`, `$1`, `$2`, `$3`).

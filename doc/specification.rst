@@ -274,7 +274,11 @@ The requirements estimated about 50,000 placed cells, with the tracker
 count as the main lever. The first synthesis gave 25,491 cells with four
 trackers, each tracker about 4,100 cells, so ``NUM_TRACKERS`` is 5, the
 accepted maximum, and the planned size is corrected to about 30,000
-synthesized cells (29,851 in the synthesis of layout L10). Repair, the
+synthesized cells. We count three figures of a synthesized netlist: its
+instances, the ten macros included (29,851 for layout L10, the count that
+synthesis prints), its standard cells (29,841, sign-off's ``synth_cells``)
+and its logic cells, the standard cells without buffers and ties (29,816,
+the figure that the ``cells`` limit holds). Repair, the
 clock trees and hold buffers add about 13% at placement (33,807 placed
 cells in L10).
 

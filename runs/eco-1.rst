@@ -30,7 +30,8 @@ ECO's goals come from it:
 figure              goal    derivation                                            E1
 =================== ======= ===================================================== ========
 cells_added         404     323 cells and 25% for repair (release 1.0's repair    379
-                            added 13%: 29,851 cells synthesized, 33,854 placed)
+                            added 13%: 29,841 standard cells synthesized,
+                            33,854 placed)
 cells_moved         0       no cell of release 1.0 needs to move                  0
 nets_rerouted       1,212   three nets for each added cell: its output and up     1,109
                             to two inputs that join existing nets

@@ -183,3 +183,29 @@ $(SINGLE_PICTURE): $(SINGLE_FINAL) flow/picture.tcl eco/$(SINGLE)/highlight.tcl
 	DEF_FILE=$(SINGLE_RESULTS)/6_final.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		PICTURE_HIGHLIGHT=$(abspath eco/$(SINGLE)/highlight.tcl) SINGLE_IN_USE=$(abspath $(SINGLE_IN_USE)) \
 		SINGLE_NETS=$(abspath $(SINGLE_NETS)) openroad -exit -no_splash -no_init flow/picture.tcl
+
+# WIRE AND NEW PATHS
+# The wire and vias that the fix added and took away, by layer, and the
+# worst setup path at the slow corner and hold path at the fast corner
+# through each spare in use, with the slack at the nets that it taps.
+SINGLE_WIRE = $(SINGLE_DIR)/wire.txt
+SINGLE_PATHS = $(SINGLE_DIR)/new_paths_slow.txt $(SINGLE_DIR)/new_paths_fast.txt
+
+.PHONY: single-wire single-paths
+
+single-wire: $(SINGLE_WIRE)
+
+$(SINGLE_WIRE): $(SINGLE_FINAL) eco/$(SINGLE)/wire_layers.py
+	python3 eco/$(SINGLE)/wire_layers.py --before $(SPARES_RESULTS)/6_final.def \
+		--after $(SINGLE_RESULTS)/6_final.def --nets $(SINGLE_NETS) > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+single-paths: $(SINGLE_PATHS)
+
+$(SINGLE_DIR)/new_paths_%.txt: $(SINGLE_FINAL) eco/$(SINGLE)/new_paths.tcl | single-views
+	CORNER=$* DEF_FILE=$(SINGLE_RESULTS)/6_final.def SDC_FILE=$(FLOW_SDC) \
+		SPEF_FILE=$(SINGLE_VIEWS_DIR)/$(TOP)_$*.spef IN_USE=$(SINGLE_IN_USE) NETS=$(SINGLE_NETS) \
+		$(CHECK_SESSION) eco/$(SINGLE)/new_paths.tcl > $@.log 2>&1
+	grep -v -e '^\[' -e '^read ' $@.log > $@
+	head -40 $@

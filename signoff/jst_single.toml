@@ -68,8 +68,10 @@ built = "build/eco/single/views/jst_gray_bus.txt"
 
 # BENCH
 # The bench takes twelve runs at most. The changed design file holds eleven
-# runs of release 1.0 and the holdoff run, and the twelfth run of release 1.0
-# runs here as a bench of its own, unchanged, on the changed design.
+# runs of release 1.0 and the holdoff run, whose single-shot phase follows its
+# holdoff checks, which stay as they were; the ring run's random control words
+# now reach the new bits. The twelfth run of release 1.0 runs here as a bench
+# of its own, unchanged, on the changed design.
 [[extra_bench]]
 top = "jst_tb"
 files = ["build/eco/single/src/tb/jst_ref_pkg.sv", "build/eco/single/src/tb/jst_tb.sv"]
@@ -167,5 +169,10 @@ reason = "ring reset input, synchronized into the ring domain"
 # FAULTS
 [[fault]]
 name = "holdoff_short"
-patch = "tests/faults/holdoff_short.patch"
+patch = "tests/faults/single_holdoff_short.patch"
+fails = "bench:run/test=holdoff,seed=13"
+
+[[fault]]
+name = "rearm_lost"
+patch = "tests/faults/single_rearm_lost.patch"
 fails = "bench:run/test=holdoff,seed=13"

@@ -256,7 +256,8 @@ The spares are found by name. A cluster is every component named
 index (``spare_c07_nand2x1_1``), and the tie net of cluster NN is
 ``spare_cNN_tie_lo``. Pin directions and cell outlines come from the LEF,
 and every distance is taken between outlines placed with their DEF
-orientation. The check holds five items:
+orientation. The check holds five items, and a sixth for the spares that a
+change has taken into use (section Checks of release 1.3):
 
 * Count. Every cluster holds exactly the plan's cells in the plan's flavour
   (LVT), one tie-low and one tie-high cell, and nothing else. The clusters
@@ -290,8 +291,8 @@ channel's mouth. These cells are reported as a group of their own.
 
 The report prints one line per item, PASS or FAIL with its figures, the
 first eight findings below a failure, and a last line with the
-counts of passed and failed items. The exit status is 0 only when all five
-pass. A missing or unreadable input, a DEF section that is not found, a
+counts of passed and failed items. The exit status is 0 only when every
+item passes. A missing or unreadable input, a DEF section that is not found, a
 line that cannot be parsed, a section whose declared count differs from
 its contents, and a layout without spares fail every item as not run.
 The check takes about 2 s on the final DEF.
@@ -368,6 +369,43 @@ Each of these also overlapped the fill at its new place. It failed on a
 logic pin, a tie-high output and a port added to ``spare_c38_tie_lo``, and
 on input A of ``spare_c38_xor2x1_0`` moved to a logic net
 (``spare_c38_xor2x1_0 A is on _0001_``).
+
+Checks of release 1.3
+---------------------
+
+``make single-checks`` runs the seven checks on the layout of release 1.3
+(run SE1), with the make variables pointed at the variant ``single``, the
+synthesis of the patched RTL and the chain list that ``eco/single/map.py``
+writes, in which the two spare flops in use stand ahead of their chain
+neighbours. Results go to ``build/eco/single/checks``. The floorplan check
+then reads the edited layout: chains 10 and 12 now hold the two flops, and
+the 52 spare flops still tied stand apart. Last comes the spare check,
+given the list of the spares in use (``--in-use``).
+
+With that list the spare check holds the spares in use apart from the
+others, in a sixth item:
+
+* In use. Every listed spare is a spare gate or flop of the layout, every
+  input of it is on a net other than a tie net, and every output drives a
+  pin. The tie and outputs items then hold only the spares that are not
+  in use, and a listed spare on a tie net fails the tie item.
+
+The reach item still measures every cluster flop, because the gates of a
+cluster that gave up its flop still serve. A note gives the reach of the
+flops not in use.
+
+On the final layout of release 1.3 (run SE1) all six items pass: 13
+spares in use (AO21x1 3, AO22x1 1, INVx2 2, NAND2x1 1, NOR2x1 2, OA21x2
+2, SDFHx1 2), 1,423 of 1,423 inputs of the other spares on their tie
+nets, none of their 689 outputs on a net, placement and reach as for
+release 1.2. Without the flops of clusters c35 and c44 the reach of the
+52 free flops grows to 16.66 um for other cells (32 beyond 15.5 um) and
+16.79 um for control cells (259 beyond 10.5 um).
+
+The in-use item was seen to fail twice on the final DEF of release 1.3:
+with ``spare_c32_ao21x1_0`` left off the list (tie 1,423 of 1,426 inputs
+and outputs 1 of 690 fail), and with the tied ``spare_c00_xor2x1_0`` added
+to it (``spare_c00_xor2x1_0 A is still on spare_c00_tie_lo``).
 
 Seen to fail
 ------------

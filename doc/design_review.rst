@@ -7,7 +7,9 @@ DR-16). DR-17 came from the ingress protocol model. DR-18 to DR-22 come
 from the review of the trigger holdoff of release 1.1, in which the RTL
 change was read against the specification and its cases were simulated
 alone and in the whole block. That review found no fault in the RTL, and
-the five rows are faults of the specification and of the tests. Each row gives the
+the five rows are faults of the specification and of the tests. DR-23 to
+DR-27 are the cases read through the plan of the single-shot trigger of
+release 1.3 before its RTL and bench were written. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -209,3 +211,48 @@ Bench runs are named by their ``+test`` argument.
      - ``holdoff`` (core reset inside a 65,535 holdoff, then a strobe
        after recalibration well before the old holdoff would end; holdoff
        and events read 0)
+   * - DR-23
+     - The controller's ordinary control writes (a calibration start, an
+       error clear, pj_enable) carry trig_enable at 1. If any control
+       write with trig_enable at 1 armed the trigger, each of them would
+       re-arm a single acquisition by accident.
+     - high
+     - Only a control write with ``arm`` (bit 10) at 1 arms. No other
+       write, no ring reset and no calibration changes the armed state.
+     - ``holdoff`` (while disarmed: holdoff, error clear, ``single``,
+       calibration start and pj_enable writes, no strobe until ``arm``)
+   * - DR-24
+     - With ``single`` at 0 the block must read and trigger as release
+       1.2, but a run that writes random words to control now sets the new
+       bits and changes both.
+     - medium
+     - The new bits read 0 and change nothing while ``single`` is 0 and
+       ``arm`` was never written. The model follows the new bits.
+     - ``ring`` (random control words against the model, status bit 7),
+       ``holdoff`` (release 1.2's reads with ``single`` at 0)
+   * - DR-25
+     - A re-arm and a disarming strobe in the same core cycle: the plan
+       did not say whether the block stays armed.
+     - medium
+     - The re-arm wins. The RTL holds it with the assertion
+       ``rearm_wins`` on the armed flop, and the interface notes give the
+       10-cycle window in which a read of ``armed`` tells the outcome.
+     - ``holdoff`` (re-arms aimed at expected strobes until the case has
+       occurred; 2 of 18 in the strobe's cycle, counted in the log); the
+       planted fault ``rearm_lost``
+   * - DR-26
+     - Single-shot cases in an extra bench would not count at a release,
+       so coverage and mutants of the changed RTL would not see them.
+     - medium
+     - The single-shot phase is part of the ``holdoff`` run, one of the
+       design's twelve, after its holdoff checks, which stay as they were.
+     - ``holdoff``; coverage and mutants of jst_single
+   * - DR-27
+     - The read select is the change's tightest logic (+111 ps at SS in
+       release 1.1), and a spare gate and its wires add delay to it.
+     - low
+     - The bit positions were chosen from release 1.2's setup slack at
+       the read-back bits (bit 7, 364.1 ps at SS with 5% OCV), and the
+       address decodes are taken from existing decode nets.
+     - ``make single-paths`` (worst read path through the spares 316.6
+       ps at SS with 5% OCV, run SE1)

@@ -87,6 +87,44 @@ and routing are release 1.1's; only the spares, their tie cells and their
   ``build/eco/spares/views``. The netlist holds the spares with their
   inputs on the tie nets and their outputs open.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the single-shot trigger (the interface notes, section
+Single-shot trigger), made in the metal and via layers of release 1.2's
+routed layout with 13 of its spare cells (run SE1 in ``runs/``). Every cell
+of release 1.2 stands where it was, fill included. For the parent:
+
+* the abstract is unchanged: the LEF that ``make single-views`` writes
+  equals ``views/jst.lef``, and the base layers and M8, M9 and their vias
+  are release 1.2's;
+* the SDC of both modes and the Gray-bus report equal release 1.1's in
+  ``views/holdoff``. ``views/single`` holds the Liberty views of release
+  1.3, whose tables agree with release 1.2's within 0.32 ps at SS and
+  0.14 ps at FF, with other breakpoints in 268 of their 1,198 tables
+  (``make single-liberty-diff``);
+* two spare flops join the core clock trees and scan chains 10 and 12,
+  which now hold 384 and 408 flops; the scan description is
+  ``scan_chains.txt`` of the variant ``single``.
+
+The acquisition controller uses the mode as follows:
+
+1. For a single acquisition, write control with ``trig_enable``,
+   ``single`` (bit 7) and ``arm`` (bit 10) at 1. Every later control write
+   carries ``single`` at 1 and ``arm`` at 0, unless it re-arms.
+2. Wait for trig_valid, or poll status bit 7 (``armed``) until it reads 0.
+   The event is on trig_event and stays there until the next strobe.
+3. To take the next acquisition, write control again with ``arm`` at 1. A
+   re-arm that comes while a holdoff runs waits for the holdoff to end.
+4. To leave the mode, write control with ``single`` at 0. The next
+   triggering record then strobes, as in release 1.2.
+
+A re-arm whose frame ends within 10 core cycles of an expected strobe may
+leave the block armed or disarmed. The controller reads ``armed`` after
+that window, or re-arms only after it has seen the strobe. With ``single``
+at 0 and ``arm`` never written the block behaves as release 1.2, cycle
+for cycle.
+
 Outline and notch
 -----------------
 

@@ -422,3 +422,13 @@ and about 290 gates to the limit unit and the configuration registers.
 
 Release 1.2 adds the spare cells of section Spare cells as an ECO on the
 routed layout of release 1.1, with the same logic.
+
+Release 1.3 adds the single-shot trigger (the interface notes, section
+Single-shot trigger) in the metal and via layers of release 1.2's routed
+layout. Its RTL, model and bench change is the patch
+``eco/single/single.patch`` on release 1.1's patched sources: two flops
+(``cfg_single`` in the configuration registers, ``armed`` in the limit
+unit) and a few gates. The layout does not take the synthesis of the
+patched RTL, which draws every unit anew. ``eco/single/fix.toml`` writes
+the change as 13 spare cells on nets of release 1.2, and the
+equivalence check proves the mapped netlist against that synthesis.

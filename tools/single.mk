@@ -209,3 +209,19 @@ $(SINGLE_DIR)/new_paths_%.txt: $(SINGLE_FINAL) eco/$(SINGLE)/new_paths.tcl | sin
 		$(CHECK_SESSION) eco/$(SINGLE)/new_paths.tcl > $@.log 2>&1
 	grep -v -e '^\[' -e '^read ' $@.log > $@
 	head -40 $@
+
+# READ-BACK SLACK OF RELEASE 1.2
+# The slack from which the new bits' positions were chosen
+SINGLE_READ_SLACK = $(SINGLE_DIR)/read_slack.txt
+
+.PHONY: single-read-slack
+
+single-read-slack: $(SINGLE_READ_SLACK)
+
+$(SINGLE_READ_SLACK): $(SPARES_FINAL) eco/$(SINGLE)/read_slack.tcl | spares-views
+	mkdir -p $(SINGLE_DIR)
+	CORNER=slow DEF_FILE=$(SPARES_RESULTS)/6_final.def SDC_FILE=$(FLOW_SDC) \
+		SPEF_FILE=$(SPARES_VIEWS_DIR)/$(TOP)_slow.spef \
+		$(CHECK_SESSION) eco/$(SINGLE)/read_slack.tcl > $@.log 2>&1
+	grep -v -e '^\[' -e '^read ' $@.log > $@
+	cat $@

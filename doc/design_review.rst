@@ -252,7 +252,8 @@ Bench runs are named by their ``+test`` argument.
        release 1.1), and a spare gate and its wires add delay to it.
      - low
      - The bit positions were chosen from release 1.2's setup slack at
-       the read-back bits (bit 7, 364.1 ps at SS with 5% OCV), and the
-       address decodes are taken from existing decode nets.
+       the read-back bits (bit 7, 350.7 ps at SS with 5% OCV, ``make
+       single-read-slack`` on run SP1), and the address decodes are taken
+       from existing decode nets.
      - ``make single-paths`` (worst read path through the spares 316.6
        ps at SS with 5% OCV, run SE1)

@@ -38,8 +38,10 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 	mv $@.tmp $@
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts them
-CI_STEPS := bench eco-bench place equivalence early check-floorplan
+# Every step runs, and the summary line counts them. The bench of release
+# 1.3's changed RTL holds every run of release 1.1's, so it stands for it here;
+# make signoff still runs release 1.1's whole configuration.
+CI_STEPS := bench single-bench place equivalence early check-floorplan
 
 test:
 	@passed=0; failed=0; \

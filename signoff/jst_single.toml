@@ -172,7 +172,29 @@ name = "holdoff_short"
 patch = "tests/faults/single_holdoff_short.patch"
 fails = "bench:run/test=holdoff,seed=13"
 
+# Each fault of the single-shot logic is a mutant of the new RTL that the
+# holdoff run's single-shot phase must catch.
 [[fault]]
 name = "rearm_lost"
 patch = "tests/faults/single_rearm_lost.patch"
+fails = "bench:run/test=holdoff,seed=13"
+
+[[fault]]
+name = "no_suppress"
+patch = "tests/faults/single_no_suppress.patch"
+fails = "bench:run/test=holdoff,seed=13"
+
+[[fault]]
+name = "arm_any_write"
+patch = "tests/faults/single_arm_any_write.patch"
+fails = "bench:run/test=holdoff,seed=13"
+
+[[fault]]
+name = "armed_unmasked"
+patch = "tests/faults/single_armed_unmasked.patch"
+fails = "bench:run/test=holdoff,seed=13"
+
+[[fault]]
+name = "no_disarm"
+patch = "tests/faults/single_no_disarm.patch"
 fails = "bench:run/test=holdoff,seed=13"

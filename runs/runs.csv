@@ -24,3 +24,4 @@ E2,2026-12-23,final (ECO on L13),28.6,0,13.8,0,,,
 E3,2026-12-23,final (ECO on L13),23.0,0,13.8,0,,,
 E4,2026-12-23,final (ECO on L13),23.0,0,13.9,0,0,7170,34009
 SP1,2026-12-24,final (spare cells on E4),22.7,0,13.9,0,0,7256,34765
+SE1,2026-12-24,final (single-shot in the metal of SP1),22.7,0,13.9,0,0,7256,34765

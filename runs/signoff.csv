@@ -29,6 +29,21 @@ jst_holdoff,setup_slack_ns,0.02933
 jst_holdoff,synth_cells,30077
 jst_holdoff,timed_endpoints,20462
 jst_holdoff,wire_length_um,177543
+jst_single,bench_edges_per_cycle,1
+jst_single,bench_trigger_latency_cycles,10
+jst_single,cell_area_um2,4947.99
+jst_single,core_area_um2,15256.5
+jst_single,die_area_um2,16803.2
+jst_single,excepted_endpoints,1076
+jst_single,exceptions,9
+jst_single,hold_slack_ns,0.013026
+jst_single,max_delays_ns,0.8
+jst_single,period_ns,1
+jst_single,power_mw,74.331
+jst_single,setup_slack_ns,0.029054
+jst_single,synth_cells,29922
+jst_single,timed_endpoints,20470
+jst_single,wire_length_um,178174
 jst_spares,bench_edges_per_cycle,1
 jst_spares,bench_trigger_latency_cycles,10
 jst_spares,cell_area_um2,4947.99

@@ -417,16 +417,19 @@ report, a review or a failing test, named in its commit.
 Release 1.1 adds the trigger holdoff (the interface notes, section
 Trigger holdoff) as an ECO on the routed layout of release 1.0. The
 frozen RTL stays as it is, so that make rebuilds release 1.0, and the
-change is the patch ``eco/holdoff/holdoff.patch``, which adds 33 flops
-and about 290 gates to the limit unit and the configuration registers.
+change is the RTL patch ``eco/holdoff/holdoff_rtl.patch``, which adds 33
+flops and about 290 gates to the limit unit and the configuration
+registers. The bench patch ``eco/holdoff/holdoff_bench.patch`` changes
+``tb/`` alone and is applied after it.
 
 Release 1.2 adds the spare cells of section Spare cells as an ECO on the
 routed layout of release 1.1, with the same logic.
 
 Release 1.3 adds the single-shot trigger (the interface notes, section
 Single-shot trigger) in the metal and via layers of release 1.2's routed
-layout. Its RTL, model and bench change is the patch
-``eco/single/single.patch`` on release 1.1's patched sources: two flops
+layout. Its RTL change is the patch ``eco/single/single_rtl.patch`` on
+release 1.1's patched RTL, and its model and bench change the patch
+``eco/single/single_bench.patch`` on release 1.1's patched bench: two flops
 (``cfg_single`` in the configuration registers, ``armed`` in the limit
 unit) and a few gates. The layout does not take the synthesis of the
 patched RTL, which draws every unit anew. ``eco/single/fix.toml`` writes

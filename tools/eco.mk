@@ -1,13 +1,15 @@
 # TRIGGER HOLDOFF ECO
 # The change of release 1.1 goes into the routed layout of release 1.0. Its
-# RTL and bench change is a patch, applied to a copy of the sources, whose
-# synthesis gives the cones to copy. The layout stages run as the flow's
-# variant $(ECO), so its final report, GDS, views and checks are made by the
-# same rules as those of release 1.0.
+# RTL and bench change are two patches, applied to a copy of the sources, and
+# the synthesis of the changed RTL gives the cones to copy. The layout stages
+# run as the flow's variant $(ECO), so its final report, GDS, views and checks
+# are made by the same rules as those of release 1.0.
 ECO := holdoff
 ECO_DIR = $(BUILD)/eco/$(ECO)
 ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCH = eco/$(ECO)/$(ECO).patch
+ECO_RTL_PATCH = eco/$(ECO)/$(ECO)_rtl.patch
+ECO_BENCH_PATCH = eco/$(ECO)/$(ECO)_bench.patch
+ECO_RTL = $(ECO_SOURCE)/design.json
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_FILES = $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -39,8 +41,10 @@ eco: $(ECO_FINAL) $(ECO_FROZEN)
 eco-synth: $(ECO_SYNTH)
 
 # SOURCES
-# The patch is applied to a copy of rtl/, tb/ and design.json. The copy's
-# design file names its sources by their path from the project.
+# The RTL patch goes on a copy of rtl/ and design.json, then the bench patch
+# on a copy of tb/. The copy's design file names its sources by their path
+# from the project. A bench change leaves the RTL copy, and so synthesis and
+# layout, as they are.
 COPY_DESIGN = python3 -c 'import json, sys; \
 	design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	design["files"] = [prefix + name for name in design["files"]]; \
@@ -48,13 +52,17 @@ COPY_DESIGN = python3 -c 'import json, sys; \
 	design["model"] = prefix + design["model"]; \
 	json.dump(design, open(sys.argv[3], "w"), indent=2)'
 
-$(ECO_DESIGN): $(ECO_PATCH) design.json $(DESIGN_FILES) $(wildcard tb/*.sv)
-	rm -rf $(ECO_SOURCE)
+$(ECO_RTL): $(ECO_RTL_PATCH) design.json $(DESIGN_FILES)
+	rm -rf $(ECO_SOURCE)/rtl $@
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
-	$(COPY_DESIGN) \
-		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+	cp -r rtl design.json $(ECO_SOURCE)/
+	patch -p1 -d $(ECO_SOURCE) < $(ECO_RTL_PATCH)
+
+$(ECO_DESIGN): $(ECO_RTL) $(ECO_BENCH_PATCH) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SOURCE)/tb
+	cp -r tb $(ECO_SOURCE)/
+	patch -p1 -d $(ECO_SOURCE) < $(ECO_BENCH_PATCH)
+	$(COPY_DESIGN) $(ECO_RTL) $(ECO_SOURCE) $@
 
 # BENCH, COVERAGE AND MUTANTS OF THE CHANGED RTL (in CI)
 eco-bench: $(ECO_DESIGN)
@@ -62,7 +70,7 @@ eco-bench: $(ECO_DESIGN)
 
 # SYNTHESIS
 # The same script and constraints as release 1.0
-$(ECO_SYNTH): $(ECO_DESIGN) tools/synth.tcl $(SYNTH_SDC)
+$(ECO_SYNTH): $(ECO_RTL) tools/synth.tcl $(SYNTH_SDC)
 	mkdir -p $(ECO_SYNTH_DIR)
 	rm -f $@
 	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(TOP) $(SYNTH_SDC) "$(SYNTH_LIBS)" $(ECO_FILES) 2>&1 \

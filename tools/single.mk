@@ -1,13 +1,15 @@
 # SINGLE-SHOT TRIGGER ECO
 # Release 1.3 wires release 1.2's spare cells into the single-shot trigger by
-# metal and vias alone. Its RTL and bench change is a patch on release 1.1's
-# patched sources; the synthesis of the result is the reference that the
+# metal and vias alone. Its RTL and bench change are two patches on release
+# 1.1's patched sources; the synthesis of the result is the reference that the
 # mapped netlist is proved against, and no cell of it goes into the layout.
 # The layout stages run as the flow's variant $(SINGLE).
 SINGLE := single
 SINGLE_DIR = $(BUILD)/eco/$(SINGLE)
 SINGLE_SOURCE = $(SINGLE_DIR)/src
-SINGLE_PATCH = eco/$(SINGLE)/$(SINGLE).patch
+SINGLE_RTL_PATCH = eco/$(SINGLE)/$(SINGLE)_rtl.patch
+SINGLE_BENCH_PATCH = eco/$(SINGLE)/$(SINGLE)_bench.patch
+SINGLE_RTL = $(SINGLE_SOURCE)/design.json
 SINGLE_DESIGN = $(SINGLE_DIR)/design.json
 SINGLE_FILES = $(addprefix $(SINGLE_SOURCE)/,$(DESIGN_FILES))
 SINGLE_SYNTH_DIR = $(SINGLE_DIR)/synth
@@ -40,15 +42,21 @@ single: $(SINGLE_FINAL)
 single-synth: $(SINGLE_SYNTH)
 
 # SOURCES
-# Release 1.1's patch, then this one, on a copy of rtl/, tb/ and design.json
-$(SINGLE_DESIGN): $(SINGLE_PATCH) $(ECO_PATCH) design.json $(DESIGN_FILES) $(wildcard tb/*.sv)
-	rm -rf $(SINGLE_SOURCE)
+# Release 1.1's RTL patch, then this one, on a copy of rtl/ and design.json,
+# and the two bench patches in the same order on a copy of tb/
+$(SINGLE_RTL): $(ECO_RTL_PATCH) $(SINGLE_RTL_PATCH) design.json $(DESIGN_FILES)
+	rm -rf $(SINGLE_SOURCE)/rtl $@
 	mkdir -p $(SINGLE_SOURCE)
-	cp -r rtl tb design.json $(SINGLE_SOURCE)/
-	patch -p1 -d $(SINGLE_SOURCE) < $(ECO_PATCH)
-	patch -p1 -d $(SINGLE_SOURCE) < $(SINGLE_PATCH)
-	$(COPY_DESIGN) \
-		$(SINGLE_SOURCE)/design.json $(SINGLE_SOURCE) $@
+	cp -r rtl design.json $(SINGLE_SOURCE)/
+	patch -p1 -d $(SINGLE_SOURCE) < $(ECO_RTL_PATCH)
+	patch -p1 -d $(SINGLE_SOURCE) < $(SINGLE_RTL_PATCH)
+
+$(SINGLE_DESIGN): $(SINGLE_RTL) $(ECO_BENCH_PATCH) $(SINGLE_BENCH_PATCH) $(wildcard tb/*.sv)
+	rm -rf $(SINGLE_SOURCE)/tb
+	cp -r tb $(SINGLE_SOURCE)/
+	patch -p1 -d $(SINGLE_SOURCE) < $(ECO_BENCH_PATCH)
+	patch -p1 -d $(SINGLE_SOURCE) < $(SINGLE_BENCH_PATCH)
+	$(COPY_DESIGN) $(SINGLE_RTL) $(SINGLE_SOURCE) $@
 
 # BENCH, COVERAGE AND MUTANTS OF THE CHANGED RTL
 single-bench: $(SINGLE_DESIGN)
@@ -56,7 +64,7 @@ single-bench: $(SINGLE_DESIGN)
 
 # SYNTHESIS
 # The reference for the proof of the mapped netlist, by release 1.0's script
-$(SINGLE_SYNTH): $(SINGLE_DESIGN) tools/synth.tcl $(SYNTH_SDC)
+$(SINGLE_SYNTH): $(SINGLE_RTL) tools/synth.tcl $(SYNTH_SDC)
 	mkdir -p $(SINGLE_SYNTH_DIR)
 	rm -f $@
 	gatesyn tools/synth.tcl $(SINGLE_SYNTH_DIR) $(TOP) $(SYNTH_SDC) "$(SYNTH_LIBS)" $(SINGLE_FILES) 2>&1 \

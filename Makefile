@@ -63,15 +63,26 @@ early: place
 check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
+# RELEASED LAYOUTS
+# The final DEFs of releases 1.0 to 1.3 must equal those of release run R6
+COMPARE_DEFS = python3 scripts/compare_defs.py runs/release-6.sha256
+
+.PHONY: compare-defs
+
+compare-defs:
+	$(COMPARE_DEFS)
+
 # FULL SIGN-OFF (outside CI)
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views
 # and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
 # that layout, then the spare cells of release 1.2 on release 1.1's layout,
 # each with its views and checks, then the single-shot trigger of release 1.3
 # in the metal of release 1.2's layout, and runs the sign-off command on all
-# four. SIGNOFF_FLAGS passes --record or --release to the runs.
+# four, after comparing the four final DEFs with release run R6's.
+# SIGNOFF_FLAGS passes --record or --release to the runs.
 signoff: final views checks eco eco-checks spares spares-checks single single-checks
 	status=0; \
+	$(COMPARE_DEFS) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

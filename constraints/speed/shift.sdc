@@ -1,0 +1,3 @@
+set jst_mode shift
+source [file join [file dirname [info script]] func.sdc]
+unset jst_mode

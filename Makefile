@@ -18,6 +18,7 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/single.mk
+include tools/speed.mk
 
 # COMMITTED VIEWS
 # The text views are kept under views/, and each whole sign-off run holds them
@@ -84,4 +85,4 @@ model:
 
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff*
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eco $(BUILD)/speed $(BUILD)/signoff*

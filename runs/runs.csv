@@ -25,3 +25,5 @@ E3,2026-12-23,final (ECO on L13),23.0,0,13.8,0,,,
 E4,2026-12-23,final (ECO on L13),23.0,0,13.9,0,0,7170,34009
 SP1,2026-12-24,final (spare cells on E4),22.7,0,13.9,0,0,7256,34765
 SE1,2026-12-24,final (single-shot in the metal of SP1),22.7,0,13.9,0,0,7256,34765
+ST1,2026-12-24,timing study of SE1 at 909.1 ps (5% OCV),-66.2,-6863.9,13.9,,,,
+ST2,2026-12-24,timing study of SE1 at 833.3 ps (5% OCV),-139.0,-50127.5,13.9,,,,

@@ -43,7 +43,7 @@ ports at 5.0 ns. At 1000 ps the study's constraints time all 122,940
 endpoint slacks (both modes, three corners, setup and hold) exactly as
 release 1.3's own constraints do.
 
-The 800 ps crossing and reset bound does not scale. It is the customer's
+The 800 ps crossing and reset bound does not scale. It is the specification's
 bound on the Gray pointer buses, and the two conditions that it must meet
 still hold at 1.2 GHz:
 

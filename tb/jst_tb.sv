@@ -363,6 +363,8 @@ module jst_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.0;
+  real ring_period_ns = 10.0;
+  realtime core_edge_time = 0.0;
   real lane_period[4];
   real lane_offset[4];
   int lane_pause[4] = '{0, 0, 0, 0};     // words for which a lane clock stops
@@ -375,6 +377,7 @@ module jst_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     core_clk = 0;
     ring_clk = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -383,16 +386,20 @@ module jst_tb;
       lane_offset[lane] = 0.0;
       skew[lane] = 0;
     end
+    // The core clock keeps absolute edge times as the lanes do, because a
+    // period that is not a whole number of picoseconds would otherwise drift
+    // from the lanes by more than their 200 ppm.
     fork
       forever begin
-        #(period_ns / 2.0);
+        core_edge_time += period_ns / 2.0;
+        #(core_edge_time - $realtime);
         core_clk = ~core_clk;
       end
       begin
         #(3.3 * period_ns);
         forever begin
           ring_clk = ~ring_clk;
-          #(5.0 * period_ns);
+          #(ring_period_ns / 2.0);
         end
       end
     join_none
@@ -1077,7 +1084,7 @@ module jst_tb;
     scan_en = 0;
     scan_in = '0;
     start_lane_clocks();
-    #(100.0 * period_ns);
+    #(10.0 * ring_period_ns);
     between_core_edges();
     ring_rst_n = 1;
     for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
@@ -1185,20 +1192,26 @@ module jst_tb;
   // Ring and core pulses start 1 ns after a ring rising edge, so that a
   // frame begun at the next falling edge is in the first cycle after the
   // release.
+  // Their lengths scale with the ring clock, so that the release keeps that
+  // place at any core period. A core reset's length is given in ns for the
+  // 10 ns ring clock. Its edges fall 0.3 core periods after a core falling
+  // edge, as at 1 GHz, so that the monitor sees no strobe between the reset
+  // and the next core edge.
   task automatic ring_reset_pulse();
     @(posedge ring_clk);
     #(period_ns);
     ring_rst_n = 0;
-    #(40.0 * period_ns);
+    #(4.0 * ring_period_ns);
     ring_rst_n = 1;
   endtask
 
   task automatic core_reset_pulse(real length_ns);
     @(posedge ring_clk);
-    #(period_ns);
+    @(negedge core_clk);
+    #(0.3 * period_ns);
     core_rst_n = 0;
     scoreboard_reset(frame_now() + 1);
-    #(length_ns * period_ns);
+    #(length_ns * ring_period_ns / 10.0);
     core_rst_n = 1;
   endtask
 
@@ -1406,9 +1419,9 @@ module jst_tb;
     scoreboard_reset(frame_now() + 1);
     #(20.0 * period_ns);
     for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
-    #(20.0 * period_ns);
+    #(4.0 * ring_period_ns - 20.0 * period_ns);
     ring_rst_n = 1;
-    #(10.0 * period_ns);
+    #(ring_period_ns);
     core_rst_n = 1;
   endtask
 
@@ -1448,13 +1461,13 @@ module jst_tb;
     #(period_ns);
     core_rst_n = 0;
     scoreboard_reset(frame_now() + 1);
-    #(50.0 * period_ns);
+    #(5.0 * ring_period_ns);
     core_rst_n = 1;
     registers = default_config();
     repeat (2) @(negedge ring_clk);
     read_raw(ADDR_PEAK_LIMIT, response);
     if (response[31:0] != 32'h3FFF) fail($sformatf("peak_limit 0x%08h after core reset", response[31:0]));
-    #(2000.0 * period_ns);
+    #(200.0 * ring_period_ns);
     expect_reg(ADDR_PEAK_LIMIT, 32'h3FFF);
     write_reg(ADDR_MS_LIMIT, 'h77);
     expect_reg(ADDR_MS_LIMIT, 'h77);
@@ -1742,7 +1755,7 @@ module jst_tb;
       repeat (offset) @(posedge ring_clk);
       #(period_ns);
       ring_rst_n = 0;
-      #(40.0 * period_ns);
+      #(4.0 * ring_period_ns);
       ring_rst_n = 1;
       repeat (4) @(negedge ring_clk);
       read_raw(ADDR_MS_LIMIT, response);

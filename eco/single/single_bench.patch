@@ -1,8 +1,8 @@
 diff --git a/tb/jst_ref_pkg.sv b/tb/jst_ref_pkg.sv
-index 7cef22f..0fb8395 100644
+index 7cef22f..8ff4ab0 100644
 --- a/tb/jst_ref_pkg.sv
 +++ b/tb/jst_ref_pkg.sv
-@@ -32,10 +32,14 @@ package jst_ref_pkg;
+@@ -32,6 +32,9 @@ package jst_ref_pkg;
    localparam int CONTROL_PJ_ENABLE = 1 << 1;
    localparam int CONTROL_CAL_START = 1 << 8;
    localparam int CONTROL_ERROR_CLEAR = 1 << 9;
@@ -12,12 +12,7 @@ index 7cef22f..0fb8395 100644
  
    localparam int MAX_TRACKERS = 5;
    localparam int LMS_DELAY = 6;
-   localparam int TRIGGER_LATENCY = 10;
-+  localparam int WRITE_WINDOW = 10;          // core edges after a frame end in which its write may take effect
- 
-   // STROBE OUTCOMES
-   localparam int STROBE_GIVEN = 0;
-@@ -55,8 +59,22 @@ package jst_ref_pkg;
+@@ -55,8 +58,22 @@ package jst_ref_pkg;
      int mu_shift;
      int fcw[MAX_TRACKERS];
      int holdoff;
@@ -40,7 +35,7 @@ index 7cef22f..0fb8395 100644
    // Everything one record changes, so that a record can be judged before
    // it is committed to the model's state.
    typedef struct {
-@@ -165,13 +183,14 @@ package jst_ref_pkg;
+@@ -165,13 +182,14 @@ package jst_ref_pkg;
      settings.mu_shift = 16;
      for (int t = 0; t < MAX_TRACKERS; t++) settings.fcw[t] = 0;
      settings.holdoff = 0;
@@ -56,7 +51,7 @@ index 7cef22f..0fb8395 100644
        ADDR_CAL_CONFIG: return 32'(settings.cal_k);
        ADDR_TIE_CONFIG: return 32'(settings.tie_shift);
        ADDR_DDJ_CONFIG: return 32'((settings.min_count << 8) | settings.s_max);
-@@ -197,6 +216,7 @@ package jst_ref_pkg;
+@@ -197,6 +215,7 @@ package jst_ref_pkg;
        ADDR_CONTROL: begin
          next.trig_enable = data[0];
          next.pj_enable = data[1];
@@ -64,7 +59,7 @@ index 7cef22f..0fb8395 100644
        end
        ADDR_CAL_CONFIG: next.cal_k = int'(data[2:0]);
        ADDR_TIE_CONFIG: next.tie_shift = int'(data[3:0]);
-@@ -262,6 +282,11 @@ package jst_ref_pkg;
+@@ -262,6 +281,11 @@ package jst_ref_pkg;
      longint hold_short;         // last cycle of its holdoff, for the shorter of the lengths it may take
      longint hold_long;
  
@@ -76,7 +71,7 @@ index 7cef22f..0fb8395 100644
      function new(int trackers_built);
        real angle;
        trackers = trackers_built;
-@@ -298,6 +323,9 @@ package jst_ref_pkg;
+@@ -298,6 +322,9 @@ package jst_ref_pkg;
        strobe_cycle = -1;
        hold_short = -1;
        hold_long = -1;
@@ -86,7 +81,7 @@ index 7cef22f..0fb8395 100644
        align();
      endfunction
  
-@@ -585,6 +613,161 @@ package jst_ref_pkg;
+@@ -585,6 +612,162 @@ package jst_ref_pkg;
        return int'(hold_long - strobe_cycle);
      endfunction
  
@@ -147,8 +142,9 @@ index 7cef22f..0fb8395 100644
 +    endfunction
 +
 +    // A control write whose frame ended at the ring_clk edge after the given
-+    // core edge. Only a write that arms or changes single spreads the states.
-+    function void shot_write(longint frame_end, bit single, bit arm);
++    // core edge, taking effect within the given number of edges after it.
++    // Only a write that arms or changes single spreads the states.
++    function void shot_write(longint frame_end, bit single, bit arm, int window);
 +      shot_t spread[$];
 +      shot_t state;
 +      foreach (shots[i]) begin
@@ -163,7 +159,7 @@ index 7cef22f..0fb8395 100644
 +        end
 +        state.next_single = single;
 +        state.next_arm = arm;
-+        for (int delay = 1; delay <= WRITE_WINDOW; delay++) begin
++        for (int delay = 1; delay <= window; delay++) begin
 +          state.effect = frame_end + delay;
 +          spread.push_back(state);
 +        end
@@ -249,10 +245,10 @@ index 7cef22f..0fb8395 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 088f6cc..f952528 100644
+index 329fb22..3dc310d 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
-@@ -668,6 +668,19 @@ module jst_tb;
+@@ -675,6 +675,19 @@ module jst_tb;
    int writes_inside = 0;
    longint residual_counts[256];                 // settled records by residual magnitude, the last bin open
  
@@ -272,7 +268,7 @@ index 088f6cc..f952528 100644
    // Throughput window
    int throughput_frame = -1;
    int throughput_first = 0;
-@@ -740,15 +753,31 @@ module jst_tb;
+@@ -747,15 +760,31 @@ module jst_tb;
      end
    endfunction
  
@@ -306,7 +302,7 @@ index 088f6cc..f952528 100644
      if (cycle == model.strobe_cycle + 1) hold_first_hits++;
      if (model.hold_short == model.hold_long && cycle == model.hold_long) hold_last_hits++;
    endfunction
-@@ -764,6 +793,10 @@ module jst_tb;
+@@ -771,6 +800,10 @@ module jst_tb;
      if (model.strobe_outcome(merge, merge) == STROBE_SUPPRESSED)
        fail($sformatf("strobe in cycle %0d falls in the holdoff of the strobe in cycle %0d, which ends in cycle %0d",
                       cycle, model.strobe_cycle, model.hold_short));
@@ -317,7 +313,7 @@ index 088f6cc..f952528 100644
      note_length(model.given_at(merge));
      if (model.hold_short == model.hold_long && model.hold_long > model.strobe_cycle && cycle == model.hold_long + 1)
        hold_after_hits++;
-@@ -890,6 +923,8 @@ module jst_tb;
+@@ -897,6 +930,8 @@ module jst_tb;
      bit shows_stay;
      bit shows_moved;
      int outcome;
@@ -326,7 +322,7 @@ index 088f6cc..f952528 100644
      longint merge_low;
      longint merge_high;
      longint gap;
-@@ -903,9 +938,12 @@ module jst_tb;
+@@ -910,9 +945,12 @@ module jst_tb;
      match_stay = have_event && fields_match(stay, event_word) && timing_matches(item, merge);
      match_moved = window_open && have_event && fields_match(moved, event_word) && timing_matches(item, merge);
  
@@ -341,7 +337,7 @@ index 088f6cc..f952528 100644
      shows_stay = stay.trigger && outcome == STROBE_GIVEN;
      shows_moved = moved.trigger && outcome == STROBE_GIVEN;
  
-@@ -960,14 +998,17 @@ module jst_tb;
+@@ -967,14 +1005,17 @@ module jst_tb;
          fail($sformatf("no event for record %0d of frame %0d (expected peak %0d rms %0d residual %0d)",
                         item.index, item.frame, stay.peak, stay.rms, stay.r_pj));
        model.commit(item.word, stay);
@@ -361,7 +357,7 @@ index 088f6cc..f952528 100644
      void'(items.pop_front());
      records_judged++;
      if (chosen.processed) begin
-@@ -1089,6 +1130,7 @@ module jst_tb;
+@@ -1096,6 +1137,7 @@ module jst_tb;
      strobe_window = -1;
      holdoff_new_taken = 0;
      window_ms.delete();
@@ -369,11 +365,16 @@ index 088f6cc..f952528 100644
      resync_pending = 1;
      resync_frame = frame;
      while (items.size() > 0 && !(items[0].kind == ITEM_MARKER && items[0].frame >= frame)) void'(items.pop_front());
-@@ -1131,6 +1173,25 @@ module jst_tb;
- 
+@@ -1139,6 +1181,31 @@ module jst_tb;
    // RING
    localparam int RING_GAP = 16;
-+  localparam int READ_WINDOW = 120;     // edges in which a read may capture, one handshake of 12 ring_clk cycles
+ 
++  // Core edges in the given number of ring_clk periods, rounded up. A write
++  // takes effect within one ring_clk period after its frame ends, and a read
++  // captures within one handshake of at most 12 ring_clk periods.
++  function automatic int ring_edges(real ring_cycles);
++    return int'($ceil(ring_cycles * ring_period_ns / period_ns));
++  endfunction
 +
 +  // Core edge before the ring_clk edge that ended the last frame. A control
 +  // write goes to the model there, ahead of any strobe that it can reach.
@@ -387,15 +388,16 @@ index 088f6cc..f952528 100644
 +    if (ring_frame_seen && ring_frame_in === 1'b0) begin
 +      ring_frame_end = core_edge;
 +      if (control_pending && model != null)
-+        model.shot_write(core_edge, control_pending_data[7], control_pending_data[10]);
++        model.shot_write(core_edge, control_pending_data[7], control_pending_data[10], ring_edges(1.0));
 +      control_pending = 0;
 +    end
 +    ring_frame_seen = ring_frame_in === 1'b1;
 +  end
- 
++
    // One frame of the given length. Returns what the stop passed on, which
    // is its old chain.
-@@ -1166,6 +1227,8 @@ module jst_tb;
+   task automatic ring_frame(input bit [39:0] command, input int length, input int gap,
+@@ -1173,6 +1240,8 @@ module jst_tb;
      window_settings.push_back(next);
      window_cal_queue.push_back(address == ADDR_CONTROL && data[8]);
      items.push_back(item);
@@ -404,7 +406,7 @@ index 088f6cc..f952528 100644
      ring_command(1, address, data, passed);
      registers = next;
      item = make_item(ITEM_WINDOW_END);
-@@ -1184,6 +1247,7 @@ module jst_tb;
+@@ -1191,6 +1260,7 @@ module jst_tb;
    task automatic read_reg(input int address, output bit [31:0] value);
      bit [39:0] passed;
      ring_command(0, address, '0, passed);
@@ -412,7 +414,7 @@ index 088f6cc..f952528 100644
      ring_command(0, 'h7F, '0, passed);
      value = passed[31:0];
      if (passed[38:32] != 7'(address))
-@@ -1203,6 +1267,25 @@ module jst_tb;
+@@ -1210,6 +1280,25 @@ module jst_tb;
        expect_reg(address, config_register(registers, address, trackers));
    endtask
  
@@ -422,7 +424,7 @@ index 088f6cc..f952528 100644
 +    int matched;
 +    int open;
 +    read_reg(ADDR_STATUS, status);
-+    model.shot_read(status[7], read_frame_end + 1, read_frame_end + READ_WINDOW, matched, open);
++    model.shot_read(status[7], read_frame_end + 1, read_frame_end + ring_edges(12.0), matched, open);
 +    armed_reads++;
 +    if (open > 0) armed_reads_open++;
 +    if (matched == 0 && open == 0)
@@ -438,7 +440,7 @@ index 088f6cc..f952528 100644
    // BRING-UP
    task automatic power_on();
      bit [31:0] build;
-@@ -1266,7 +1349,7 @@ module jst_tb;
+@@ -1273,7 +1362,7 @@ module jst_tb;
    endtask
  
    function automatic bit [31:0] control_bits(bit cal_start, bit error_clear);
@@ -447,7 +449,7 @@ index 088f6cc..f952528 100644
    endfunction
  
    // Starts a calibration early in a frame, so that the clear ends well
-@@ -1801,6 +1884,7 @@ module jst_tb;
+@@ -1814,6 +1903,7 @@ module jst_tb;
      bit [39:0] passed;
      bit [39:0] response;
      bit [31:0] value;
@@ -455,7 +457,7 @@ index 088f6cc..f952528 100644
      int loads;
      random = new(longint'(seed) + 99);
      power_on();
-@@ -1814,6 +1898,20 @@ module jst_tb;
+@@ -1827,6 +1917,20 @@ module jst_tb;
        write_reg(address, value);
      end
      expect_config();
@@ -476,7 +478,7 @@ index 088f6cc..f952528 100644
  
      // Status and unmapped addresses ignore writes and read 0
      write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
-@@ -1834,6 +1932,7 @@ module jst_tb;
+@@ -1847,6 +1951,7 @@ module jst_tb;
      ring_reset_pulse();
      repeat (4) @(negedge ring_clk);
      expect_config();
@@ -484,7 +486,7 @@ index 088f6cc..f952528 100644
  
      // Core reset alone restores the defaults, after one load and after two
      write_reg(ADDR_PEAK_LIMIT, 'h0AAA);
-@@ -1841,6 +1940,8 @@ module jst_tb;
+@@ -1854,6 +1959,8 @@ module jst_tb;
      registers = default_config();
      repeat (2) @(negedge ring_clk);
      expect_config();
@@ -493,7 +495,7 @@ index 088f6cc..f952528 100644
      write_reg(ADDR_TIE_CONFIG, 9);
      write_reg(ADDR_PJ_CONFIG, 3);
      core_reset_pulse(50.0);
-@@ -2373,6 +2474,269 @@ module jst_tb;
+@@ -2386,6 +2493,284 @@ module jst_tb;
               lengths_old, lengths_new, writes_inside);
      $display("FIGURE trigger_latency_cycles %0d", latency_max);
      $display("strobes given %0d, suppressed %0d", events_seen, strobes_suppressed);
@@ -540,7 +542,7 @@ index 088f6cc..f952528 100644
 +      if (first < 0 && recent_strobes[i] > ring_frame_end) first = recent_strobes[i];
 +    if (first < 0)
 +      fail($sformatf("no strobe after the frame of the write that %s ended in cycle %0d", what, ring_frame_end));
-+    else if (first > ring_frame_end + WRITE_WINDOW + 1)
++    else if (first > ring_frame_end + ring_edges(1.0) + 1)
 +      fail($sformatf("first strobe in cycle %0d, %0d edges after the frame of the write that %s ended", first,
 +                     first - ring_frame_end, what));
 +  endfunction
@@ -568,6 +570,20 @@ index 088f6cc..f952528 100644
 +    int resume;
 +    int outcome;
 +    bit by_read;
++    int acquisition_holdoff;
++    int aim_holdoff;
++    int read_holdoff;
++    int aim_lead;
++
++    // Holdoffs that ring traffic must fit in are counted in ring_clk periods:
++    // a re-arm and five reads after an acquisition, the two writes that
++    // precede an aimed re-arm, and a read of armed after the aimed strobe.
++    // An aimed re-arm's frame ends 41.5 periods after the falling edge before
++    // it, and the aim moves one period at a time.
++    acquisition_holdoff = ring_edges(800.0);
++    aim_holdoff = ring_edges(200.0);
++    read_holdoff = ring_edges(150.0);
++    aim_lead = ring_edges(42.5);
 +
 +    if (frame_gap < 0 || !last_valid) fail("bench: records cannot be placed at the start of the single-shot phase");
 +
@@ -590,7 +606,7 @@ index 088f6cc..f952528 100644
 +
 +    // Single-shot acquisition, with the re-arm inside the strobe's holdoff.
 +    // Long suppression before the arm must not hold the strobe back.
-+    write_reg(ADDR_HOLDOFF, 8000);
++    write_reg(ADDR_HOLDOFF, acquisition_holdoff);
 +    place_in_frame(1500);
 +    given = events_seen;
 +    write_control(1, 1);
@@ -603,11 +619,11 @@ index 088f6cc..f952528 100644
 +    write_control(1, 1);
 +    expect_armed(1);
 +    expect_reg(ADDR_EVENTS, 32'(model.events));
-+    if (core_edge >= first_strobe + 8000) fail("bench: the re-arm and its reads ran past the holdoff");
++    if (core_edge >= first_strobe + acquisition_holdoff) fail("bench: the re-arm and its reads ran past the holdoff");
 +    wait_strobe_since(given + 1, 10000, "after the re-armed holdoff");
-+    if (model.strobe_cycle != first_strobe + 8001)
++    if (model.strobe_cycle != first_strobe + acquisition_holdoff + 1)
 +      fail($sformatf("strobe after the re-armed holdoff of the strobe in cycle %0d came in cycle %0d, expected %0d",
-+                     first_strobe, model.strobe_cycle, first_strobe + 8001));
++                     first_strobe, model.strobe_cycle, first_strobe + acquisition_holdoff + 1));
 +    expect_armed(0);
 +    expect_reg(ADDR_EVENTS, 32'(model.events));
 +    expect_no_strobe(3000, "after the single-shot acquisition");
@@ -644,14 +660,15 @@ index 088f6cc..f952528 100644
 +    expect_prompt_strobe("armed");
 +
 +    // Re-arms aimed at the strobe that ends a holdoff. The holdoff length
-+    // steps by one edge, which walks the strobe across the ten edges after
-+    // the re-arm's frame end. With holdoff 0 after that strobe, a second
-+    // strobe in the next edge shows that the re-arm took effect in the
-+    // strobe's own edge. In every fourth attempt a holdoff follows instead,
-+    // and a read of armed inside it tells whether the re-arm came first.
++    // steps by one edge, which walks the strobe across the edges of the
++    // ring_clk period after the re-arm's frame end. With holdoff 0 after
++    // that strobe, a second strobe in the next edge shows that the re-arm
++    // took effect in the strobe's own edge. In every fourth attempt a
++    // holdoff follows instead, and a read of armed inside it tells whether
++    // the re-arm came first.
 +    for (int attempt = 0; attempt < 24; attempt++) begin
 +      by_read = attempt % 4 == 3;
-+      length = 2000 + attempt % 10;
++      length = aim_holdoff + attempt % ring_edges(1.0);
 +      write_reg(ADDR_HOLDOFF, length);
 +      place_in_frame(2500);
 +      given = events_seen;
@@ -659,26 +676,26 @@ index 088f6cc..f952528 100644
 +      wait_strobe_since(given, 400, "after an arming write");
 +      expect_prompt_strobe("armed");
 +      first_strobe = model.strobe_cycle;
-+      write_reg(ADDR_HOLDOFF, by_read ? 1500 : 0);
++      write_reg(ADDR_HOLDOFF, by_read ? read_holdoff : 0);
 +      write_control(1, 1);
 +      aimed = first_strobe + length + 1;
-+      if (core_edge + 425 > aimed) fail("bench: too late to aim a re-arm at the end of the holdoff");
++      if (core_edge + aim_lead > aimed) fail("bench: too late to aim a re-arm at the end of the holdoff");
 +      do @(negedge ring_clk);
-+      while (core_edge + 425 < aimed);
++      while (core_edge + aim_lead < aimed);
 +      given = events_seen;
 +      write_control(1, 1);
-+      if (aimed - ring_frame_end < 1 || aimed - ring_frame_end > WRITE_WINDOW)
++      if (aimed - ring_frame_end < 1 || aimed - ring_frame_end > ring_edges(1.0))
 +        fail($sformatf("bench: re-arm frame ended %0d edges before the strobe it aims at", aimed - ring_frame_end));
 +      if (!strobed_in(aimed)) fail($sformatf("no strobe in cycle %0d at the end of the holdoff", aimed));
 +      if (by_read) begin
 +        read_armed(status);
-+        outcome = model.shot_outcome(aimed + 1501, aimed + 1501);
++        outcome = model.shot_outcome(aimed + read_holdoff + 1, aimed + read_holdoff + 1);
 +        if (outcome == STROBE_EITHER) begin
 +          rearm_open++;
 +        end else if (status[7]) begin
 +          rearm_read_armed++;
 +          wait_strobe_since(given + 1, 2000, "after a holdoff that a re-arm met");
-+          wait_core(1600);
++          wait_core(read_holdoff + 100);
 +        end else begin
 +          rearm_read_disarmed++;
 +        end

@@ -1685,9 +1685,11 @@ module jst_tb;
     write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
     write_reg('h20, 32'hFFFF_FFFF);
     write_reg('h7E, 32'hFFFF_FFFF);
+    write_reg('h0E, 32'hFFFF_FFFF);
     expect_reg(ADDR_EVENTS, 0);
     expect_reg('h20, 0);
     expect_reg(ADDR_FCW + trackers, 0);
+    expect_reg('h0E, 0);
     expect_config();
 
     // Ring reset alone keeps the configuration, after one load and after two

@@ -205,7 +205,7 @@ index 14206d5..7cef22f 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 3866ea8..329fb22 100644
+index 908fd0d..02eb8e4 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -655,6 +655,26 @@ module jst_tb;
@@ -478,7 +478,7 @@ index 3866ea8..329fb22 100644
    end
  
    // RING
-@@ -2056,6 +2203,191 @@ module jst_tb;
+@@ -2058,6 +2205,191 @@ module jst_tb;
      if (realigns_seen != 1) fail("bench: the lost marker was not passed");
    endtask
  
@@ -670,7 +670,7 @@ index 3866ea8..329fb22 100644
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2070,6 +2402,7 @@ module jst_tb;
+@@ -2072,6 +2404,7 @@ module jst_tb;
        "long_runs": test_long_runs();
        "saturation": test_saturation();
        "settling": test_settling();

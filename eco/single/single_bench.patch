@@ -245,7 +245,7 @@ index 7cef22f..8ff4ab0 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 329fb22..3dc310d 100644
+index 02eb8e4..c5728ea 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -675,6 +675,19 @@ module jst_tb;
@@ -478,7 +478,7 @@ index 329fb22..3dc310d 100644
  
      // Status and unmapped addresses ignore writes and read 0
      write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
-@@ -1847,6 +1951,7 @@ module jst_tb;
+@@ -1849,6 +1953,7 @@ module jst_tb;
      ring_reset_pulse();
      repeat (4) @(negedge ring_clk);
      expect_config();
@@ -486,7 +486,7 @@ index 329fb22..3dc310d 100644
  
      // Core reset alone restores the defaults, after one load and after two
      write_reg(ADDR_PEAK_LIMIT, 'h0AAA);
-@@ -1854,6 +1959,8 @@ module jst_tb;
+@@ -1856,6 +1961,8 @@ module jst_tb;
      registers = default_config();
      repeat (2) @(negedge ring_clk);
      expect_config();
@@ -495,7 +495,7 @@ index 329fb22..3dc310d 100644
      write_reg(ADDR_TIE_CONFIG, 9);
      write_reg(ADDR_PJ_CONFIG, 3);
      core_reset_pulse(50.0);
-@@ -2386,6 +2493,284 @@ module jst_tb;
+@@ -2388,6 +2495,284 @@ module jst_tb;
               lengths_old, lengths_new, writes_inside);
      $display("FIGURE trigger_latency_cycles %0d", latency_max);
      $display("strobes given %0d, suppressed %0d", events_seen, strobes_suppressed);

@@ -245,7 +245,7 @@ index 7cef22f..8ff4ab0 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 02eb8e4..c5728ea 100644
+index 02eb8e4..1186303 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -675,6 +675,19 @@ module jst_tb;
@@ -495,7 +495,7 @@ index 02eb8e4..c5728ea 100644
      write_reg(ADDR_TIE_CONFIG, 9);
      write_reg(ADDR_PJ_CONFIG, 3);
      core_reset_pulse(50.0);
-@@ -2388,6 +2495,284 @@ module jst_tb;
+@@ -2388,6 +2495,300 @@ module jst_tb;
               lengths_old, lengths_new, writes_inside);
      $display("FIGURE trigger_latency_cycles %0d", latency_max);
      $display("strobes given %0d, suppressed %0d", events_seen, strobes_suppressed);
@@ -627,6 +627,22 @@ index 02eb8e4..c5728ea 100644
 +    expect_armed(0);
 +    expect_reg(ADDR_EVENTS, 32'(model.events));
 +    expect_no_strobe(3000, "after the single-shot acquisition");
++
++    // An arm holds through a calibration started while the tables are valid.
++    // The highest peak limit keeps every record from triggering until the
++    // calibration has ended, and then the first processed record strobes.
++    write_reg(ADDR_PEAK_LIMIT, 'h3FFF);
++    write_control(1, 1);
++    expect_armed(1);
++    given = events_seen;
++    calibrate(resume);
++    expect_armed(1);
++    write_reg(ADDR_PEAK_LIMIT, 0);
++    wait_strobe_since(given, 400, "after an arm held through a calibration");
++    expect_no_strobe(1000, "after the strobe of an arm held through a calibration");
++    if (events_seen != given + 1)
++      fail($sformatf("%0d strobes from an arm held through a calibration, expected 1", events_seen - given));
++    expect_armed(0);
 +
 +    // Writes without arm leave the block disarmed. pj_enable is written
 +    // while the calibration clears the tables, because a change of the

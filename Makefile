@@ -8,7 +8,7 @@ THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci bench early check-floorplan signoff model views-commit pin-table clean
+.PHONY: all test ci bench early check-floorplan signoff model views-commit pin-table grade grade-files clean
 
 all: place
 
@@ -62,6 +62,27 @@ early: place
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN)
+
+# SPEED GRADES (outside CI)
+# Releases 1.0 and 1.3 with the core clock at 1100 and 1200 MHz, the lanes at
+# a quarter of it and the ring clock at 100 MHz, through the design and bench
+# checks. grade-files writes the design files in grade/ from each release's
+# own, and they are committed.
+GRADE_SPEEDS := 1100 1200
+
+grade-files: $(SINGLE_DESIGN)
+	python3 grade/generate.py --design design.json --name $(TOP)
+	python3 grade/generate.py --design $(SINGLE_DESIGN) --name $(TOP)_single
+
+grade: $(SINGLE_DESIGN)
+	status=0; \
+	for speed in $(GRADE_SPEEDS); do \
+		signoff run signoff/$(TOP)_grade.toml -D speed=$$speed --only design,bench -j $(SIGNOFF_JOBS) \
+			--out $(BUILD)/signoff-grade-$$speed || status=1; \
+		signoff run signoff/$(TOP)_single_grade.toml -D speed=$$speed --only design,bench -j $(SIGNOFF_JOBS) \
+			--out $(BUILD)/signoff-single-grade-$$speed || status=1; \
+	done; \
+	exit $$status
 
 # FULL SIGN-OFF (outside CI)
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views

@@ -205,7 +205,7 @@ index 14206d5..7cef22f 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 908fd0d..02eb8e4 100644
+index 908fd0d..80839c6 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -655,6 +655,26 @@ module jst_tb;
@@ -464,7 +464,7 @@ index 908fd0d..02eb8e4 100644
      resync_pending = 1;
      resync_frame = frame;
      while (items.size() > 0 && !(items[0].kind == ITEM_MARKER && items[0].frame >= frame)) void'(items.pop_front());
-@@ -987,6 +1127,13 @@ module jst_tb;
+@@ -987,11 +1127,23 @@ module jst_tb;
        assert (!$isunknown(trig_event)) else $error("trig_event is unknown with trig_valid");
        on_event(trig_event);
      end
@@ -478,7 +478,17 @@ index 908fd0d..02eb8e4 100644
    end
  
    // RING
-@@ -2058,6 +2205,191 @@ module jst_tb;
+   localparam int RING_GAP = 16;
+ 
++  // Core edges in the given number of ring_clk periods, rounded up
++  function automatic int ring_edges(real ring_cycles);
++    return int'($ceil(ring_cycles * ring_period_ns / period_ns));
++  endfunction
++
+   // One frame of the given length. Returns what the stop passed on, which
+   // is its old chain.
+   task automatic ring_frame(input bit [39:0] command, input int length, input int gap,
+@@ -2058,6 +2210,192 @@ module jst_tb;
      if (realigns_seen != 1) fail("bench: the lost marker was not passed");
    endtask
  
@@ -578,8 +588,9 @@ index 908fd0d..02eb8e4 100644
 +      wait_strobes(counts[i]);
 +    end
 +
-+    // A write inside a long holdoff leaves it its length
-+    length = 6000 + random.below(4000);
++    // A write inside a long holdoff leaves it its length. The holdoff is
++    // counted in ring_clk periods, so that the write lands inside it.
++    length = ring_edges(600.0) + random.below(4000);
 +    write_holdoff(length);
 +    wait_holdoff(length);
 +    write_holdoff(20 + random.below(80));
@@ -670,7 +681,7 @@ index 908fd0d..02eb8e4 100644
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2072,6 +2404,7 @@ module jst_tb;
+@@ -2072,6 +2410,7 @@ module jst_tb;
        "long_runs": test_long_runs();
        "saturation": test_saturation();
        "settling": test_settling();

@@ -245,7 +245,7 @@ index 7cef22f..8ff4ab0 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 02eb8e4..1186303 100644
+index 80839c6..790d50a 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -675,6 +675,19 @@ module jst_tb;
@@ -365,19 +365,13 @@ index 02eb8e4..1186303 100644
      resync_pending = 1;
      resync_frame = frame;
      while (items.size() > 0 && !(items[0].kind == ITEM_MARKER && items[0].frame >= frame)) void'(items.pop_front());
-@@ -1139,6 +1181,31 @@ module jst_tb;
-   // RING
-   localparam int RING_GAP = 16;
+@@ -1144,6 +1186,25 @@ module jst_tb;
+     return int'($ceil(ring_cycles * ring_period_ns / period_ns));
+   endfunction
  
-+  // Core edges in the given number of ring_clk periods, rounded up. A write
-+  // takes effect within one ring_clk period after its frame ends, and a read
-+  // captures within one handshake of at most 12 ring_clk periods.
-+  function automatic int ring_edges(real ring_cycles);
-+    return int'($ceil(ring_cycles * ring_period_ns / period_ns));
-+  endfunction
-+
 +  // Core edge before the ring_clk edge that ended the last frame. A control
-+  // write goes to the model there, ahead of any strobe that it can reach.
++  // write goes to the model there, ahead of any strobe that it can reach,
++  // and takes effect within one ring_clk period.
 +  longint ring_frame_end = -1;
 +  longint read_frame_end = -1;
 +  bit ring_frame_seen = 0;
@@ -397,7 +391,7 @@ index 02eb8e4..1186303 100644
    // One frame of the given length. Returns what the stop passed on, which
    // is its old chain.
    task automatic ring_frame(input bit [39:0] command, input int length, input int gap,
-@@ -1173,6 +1240,8 @@ module jst_tb;
+@@ -1178,6 +1239,8 @@ module jst_tb;
      window_settings.push_back(next);
      window_cal_queue.push_back(address == ADDR_CONTROL && data[8]);
      items.push_back(item);
@@ -406,7 +400,7 @@ index 02eb8e4..1186303 100644
      ring_command(1, address, data, passed);
      registers = next;
      item = make_item(ITEM_WINDOW_END);
-@@ -1191,6 +1260,7 @@ module jst_tb;
+@@ -1196,6 +1259,7 @@ module jst_tb;
    task automatic read_reg(input int address, output bit [31:0] value);
      bit [39:0] passed;
      ring_command(0, address, '0, passed);
@@ -414,12 +408,13 @@ index 02eb8e4..1186303 100644
      ring_command(0, 'h7F, '0, passed);
      value = passed[31:0];
      if (passed[38:32] != 7'(address))
-@@ -1210,6 +1280,25 @@ module jst_tb;
+@@ -1215,6 +1279,26 @@ module jst_tb;
        expect_reg(address, config_register(registers, address, trackers));
    endtask
  
 +  // Reads status and holds its armed bit against the single-shot states
-+  // that the model still keeps, which drops those that it rules out
++  // that the model still keeps, which drops those that it rules out. The
++  // read captures within one handshake of at most 12 ring_clk periods.
 +  task automatic read_armed(output bit [31:0] status);
 +    int matched;
 +    int open;
@@ -440,7 +435,7 @@ index 02eb8e4..1186303 100644
    // BRING-UP
    task automatic power_on();
      bit [31:0] build;
-@@ -1273,7 +1362,7 @@ module jst_tb;
+@@ -1278,7 +1362,7 @@ module jst_tb;
    endtask
  
    function automatic bit [31:0] control_bits(bit cal_start, bit error_clear);
@@ -449,7 +444,7 @@ index 02eb8e4..1186303 100644
    endfunction
  
    // Starts a calibration early in a frame, so that the clear ends well
-@@ -1814,6 +1903,7 @@ module jst_tb;
+@@ -1819,6 +1903,7 @@ module jst_tb;
      bit [39:0] passed;
      bit [39:0] response;
      bit [31:0] value;
@@ -457,7 +452,7 @@ index 02eb8e4..1186303 100644
      int loads;
      random = new(longint'(seed) + 99);
      power_on();
-@@ -1827,6 +1917,20 @@ module jst_tb;
+@@ -1832,6 +1917,20 @@ module jst_tb;
        write_reg(address, value);
      end
      expect_config();
@@ -478,7 +473,7 @@ index 02eb8e4..1186303 100644
  
      // Status and unmapped addresses ignore writes and read 0
      write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
-@@ -1849,6 +1953,7 @@ module jst_tb;
+@@ -1854,6 +1953,7 @@ module jst_tb;
      ring_reset_pulse();
      repeat (4) @(negedge ring_clk);
      expect_config();
@@ -486,7 +481,7 @@ index 02eb8e4..1186303 100644
  
      // Core reset alone restores the defaults, after one load and after two
      write_reg(ADDR_PEAK_LIMIT, 'h0AAA);
-@@ -1856,6 +1961,8 @@ module jst_tb;
+@@ -1861,6 +1961,8 @@ module jst_tb;
      registers = default_config();
      repeat (2) @(negedge ring_clk);
      expect_config();
@@ -495,7 +490,7 @@ index 02eb8e4..1186303 100644
      write_reg(ADDR_TIE_CONFIG, 9);
      write_reg(ADDR_PJ_CONFIG, 3);
      core_reset_pulse(50.0);
-@@ -2388,6 +2495,300 @@ module jst_tb;
+@@ -2394,6 +2496,304 @@ module jst_tb;
               lengths_old, lengths_new, writes_inside);
      $display("FIGURE trigger_latency_cycles %0d", latency_max);
      $display("strobes given %0d, suppressed %0d", events_seen, strobes_suppressed);
@@ -574,16 +569,19 @@ index 02eb8e4..1186303 100644
 +    int aim_holdoff;
 +    int read_holdoff;
 +    int aim_lead;
++    int reset_holdoff;
 +
 +    // Holdoffs that ring traffic must fit in are counted in ring_clk periods:
 +    // a re-arm and five reads after an acquisition, the two writes that
-+    // precede an aimed re-arm, and a read of armed after the aimed strobe.
-+    // An aimed re-arm's frame ends 41.5 periods after the falling edge before
-+    // it, and the aim moves one period at a time.
++    // precede an aimed re-arm, a read of armed after the aimed strobe, and
++    // the writes and reads before a core reset. An aimed re-arm's frame ends
++    // 41.5 periods after the falling edge before it, and the aim moves one
++    // period at a time.
 +    acquisition_holdoff = ring_edges(800.0);
 +    aim_holdoff = ring_edges(200.0);
 +    read_holdoff = ring_edges(150.0);
 +    aim_lead = ring_edges(42.5);
++    reset_holdoff = ring_edges(3000.0);
 +
 +    if (frame_gap < 0 || !last_valid) fail("bench: records cannot be placed at the start of the single-shot phase");
 +
@@ -745,13 +743,14 @@ index 02eb8e4..1186303 100644
 +    expect_reg(ADDR_CONTROL, CONTROL_TRIG_ENABLE | CONTROL_PJ_ENABLE);
 +
 +    // Core reset while armed disarms and clears single
-+    write_reg(ADDR_HOLDOFF, 30000);
-+    wait_holdoff(30000);
++    write_reg(ADDR_HOLDOFF, reset_holdoff);
++    wait_holdoff(reset_holdoff);
 +    first_strobe = model.strobe_cycle;
 +    write_control(1, 1);
 +    expect_armed(1);
 +    expect_reg(ADDR_CONTROL, CONTROL_TRIG_ENABLE | CONTROL_PJ_ENABLE | CONTROL_SINGLE);
-+    if (core_edge > first_strobe + 25000) fail("bench: the core reset came too late in its holdoff");
++    if (core_edge > first_strobe + reset_holdoff - ring_edges(500.0))
++      fail("bench: the core reset came too late in its holdoff");
 +    core_reset_pulse(50.0);
 +    registers = default_config();
 +    repeat (2) @(negedge ring_clk);

@@ -552,6 +552,17 @@ module jst_tb;
     end
   endfunction
 
+  // Idle and marker words carry no meaning below bit 38. The bench fills
+  // those bits, so that a unit that takes a field from them shows in the
+  // events.
+  function automatic bit [39:0] with_unused_bits(bit [39:0] word, int lane, longint word_index);
+    longint unsigned mixed;
+    if (word[39:38] == 2'(TYPE_EDGE)) return word;
+    mixed = longint'(4 * word_index + lane + 1) * 64'h9E37_79B9_7F4A_7C15;
+    word[37:0] = mixed[63:26];
+    return word;
+  endfunction
+
   function automatic void drive_lane(int lane);
     bit [39:0] word;
     word = idle_word();
@@ -574,6 +585,7 @@ module jst_tb;
         word = stream_word(lane, lane_word[lane]);
         foreach (faults[i])
           if (faults[i].lane == lane && faults[i].word_index == lane_word[lane]) word = faults[i].word;
+        word = with_unused_bits(word, lane, lane_word[lane]);
         note_sent(lane_word[lane]);
       end
     end

@@ -1929,6 +1929,7 @@ module jst_tb;
     plan.mu_shift = 11;
     plan.fcw[0] = 12345;
     plan.fcw[1] = 777;
+    plan.s_max = 3;
     // Trackers 3 and 4 follow no tone, but their weights adapt to the
     // residual, so their sine and cosine reach every event
     plan.fcw[3] = 99991;
@@ -1960,6 +1961,7 @@ module jst_tb;
     longint rms_events;
     plan = all_trigger_plan();
     plan.k_rms = 10;
+    plan.s_max = 12;            // stepped as 8
     source.ddj_amplitude = 0.03;
     source.rj_sigma = 0.002;
     runs = '{1};

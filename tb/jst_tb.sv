@@ -1545,6 +1545,11 @@ module jst_tb;
     read_reg(ADDR_DECAL, value);
     if (value[15:0] < 1000 || value[31:16] < 1000)
       fail($sformatf("decal 0x%08h after the single-bin calibration", value));
+
+    // Nearly every record hits an empty bin, so both counters saturate
+    while (model.decal_data < 65535 || model.decal_ref < 65535) @(posedge core_clk);
+    wait_core(4000);
+    expect_reg(ADDR_DECAL, 32'hFFFF_FFFF);
     drain();
   endtask
 

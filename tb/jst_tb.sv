@@ -1352,7 +1352,36 @@ module jst_tb;
     if (realigns_seen != 2) fail("no realignment after a lane reset at a marker round");
     expect_errors((32'h1 << 10) | (32'h1 << 8), 32'hDD, value);
     clear_errors();
+    lane_reset_before_marker(1);
     drain();
+  endtask
+
+  // LONG LANE RESET ENDING BEFORE A MARKER
+  // The lane is held in reset for 100 words and released 5 words before it
+  // sends its marker. Words that arrive during the reset are not written, so
+  // the lane's buffer is empty at the release and its marker reaches the
+  // reader in time. With the latest lane, a buffer that kept words from the
+  // reset would hold the marker back past the wait.
+  task automatic lane_reset_before_marker(int lane);
+    int frame;
+    int realigns;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    next_position(2000);
+    frame = frame_now() + 1;
+    realigns = realigns_seen;
+    allow_loss(slowest_word - 64, frame);
+    while (lane_word[lane] < longint'(frame) * FRAME_WORDS - 105) @(posedge core_clk);
+    between_core_edges();
+    lane_rst_n[lane] = 0;
+    while (lane_word[lane] < longint'(frame) * FRAME_WORDS - 5) @(posedge core_clk);
+    between_core_edges();
+    lane_rst_n[lane] = 1;
+    wait_word(frame, 800);
+    if (realigns_seen != realigns + 1) fail($sformatf("no realignment after the long reset of lane %0d", lane));
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane)) | (32'h1 << (9 + lane));
+    expect_errors(32'h1 << (9 + lane), 32'h1FFF & ~own_bits, value);
+    clear_errors();
   endtask
 
   // EACH RESET ALONE

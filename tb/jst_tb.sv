@@ -1439,6 +1439,55 @@ module jst_tb;
     drain();
   endtask
 
+  // CALIBRATION WHILE TRACKING
+  // Processing stops at the record that meets the calibration start and
+  // resumes after the next aligned marker round. The weight updates still
+  // queued at the start are applied by the first records after it, so every
+  // record sees exactly the updates of the records six before it, whatever
+  // the length of the pause. Other pauses come in whole rounds of four
+  // cycles. The parity of this one is that of the distance from the start to
+  // the round boundary, which holds while the ingress stays aligned, so a
+  // lane reset realigns the rounds between tries until an odd pause is seen.
+  longint strobe_edge = -1;
+  longint strobe_pause = -1;    // empty cycles before the last strobe that followed a pause
+
+  always @(negedge core_clk)
+    if (core_rst_n === 1'b1 && trig_valid === 1'b1) begin
+      if (strobe_edge >= 0 && absolute_edge - strobe_edge > 64) strobe_pause = absolute_edge - strobe_edge - 1;
+      strobe_edge = absolute_edge;
+    end
+
+  task automatic calibrate_while_tracking(int lane);
+    int resume;
+    int frame;
+    int realigns;
+    bit odd_pause;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    if (registers.cal_k != 0) write_reg(ADDR_CAL_CONFIG, 0);
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane)) | (32'h1 << (9 + lane));
+    odd_pause = 0;
+    for (int attempt = 0; attempt < 4 && !odd_pause; attempt++) begin
+      if (attempt > 0) begin
+        next_position(1500);
+        frame = frame_now();
+        realigns = realigns_seen;
+        allow_loss(slowest_word - 64, frame + 1);
+        lane_reset_pulse(lane, 20.0);
+        wait_word(frame + 1, 800);
+        if (realigns_seen != realigns + 1) fail($sformatf("no realignment after the reset of lane %0d", lane));
+        expect_errors(32'h1 << (9 + lane), 32'h1FFF & ~own_bits, value);
+        clear_errors();
+      end
+      strobe_pause = -1;
+      calibrate(resume);
+      wait_word(resume, 2000);
+      $display("calibration while tracking: pause of %0d cycles", strobe_pause);
+      odd_pause = strobe_pause % 2 == 1;
+    end
+    if (!odd_pause) fail("bench: no calibration start left a pause of odd length");
+  endtask
+
   // RESETS TOGETHER
   task automatic all_resets_pulse();
     core_rst_n = 0;
@@ -1980,6 +2029,7 @@ module jst_tb;
     wait_word(resume, 500);
     source.forced_runs.push_back(3000);
     wait_word(resume, 3500);
+    calibrate_while_tracking(0);
     drain();
     if (long_runs_seen < 1000) fail($sformatf("bench: only %0d runs above 31 bits", long_runs_seen));
   endtask

@@ -1856,6 +1856,30 @@ module jst_tb;
     ring_reset_pulse();
     ring_frame({1'b1, 7'(ADDR_PEAK_LIMIT), 32'h55}, 40, RING_GAP, 0, passed);
     expect_config();
+    core_reset_in_handshake();
+  endtask
+
+  // CORE RESET DURING A HANDSHAKE
+  // A core reset alone, 1 ns after the frame of a load or of a read ends,
+  // meets the request still high. The ring side withdraws it and sets the
+  // overrun bit, nothing is loaded, and the next commands pass as usual.
+  task automatic core_reset_in_handshake();
+    bit [39:0] passed;
+    bit [39:0] response;
+    for (int kind = 0; kind < 2; kind++) begin
+      write_reg(ADDR_PEAK_LIMIT, 'h0C00 + kind);
+      if (kind == 0) ring_frame({1'b1, 7'(ADDR_PEAK_LIMIT), 32'h0123}, 40, 0, 1, passed);
+      else ring_frame({1'b0, 7'(ADDR_TIE_CONFIG), 32'd0}, 40, 0, 1, passed);
+      core_reset_pulse(50.0);
+      registers = default_config();
+      repeat (2) @(negedge ring_clk);
+      read_raw(ADDR_PEAK_LIMIT, response);
+      if (response[39] !== 1'b1) fail($sformatf("no overrun after a core reset during a %s", kind == 0 ? "load" : "read"));
+      if (response[31:0] != 32'h3FFF)
+        fail($sformatf("peak_limit 0x%08h after a core reset during a %s", response[31:0], kind == 0 ? "load" : "read"));
+      write_reg(ADDR_MS_LIMIT, 'h77 + kind);
+      expect_config();
+    end
   endtask
 
   // MARKERS

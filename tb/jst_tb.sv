@@ -1237,6 +1237,34 @@ module jst_tb;
     lane_rst_n[lane] = 1;
   endtask
 
+  // A reset of the given lane that the reader sees at the marker round of
+  // the next frame, and an extra marker the given number of words into the
+  // lane's frame, after the release. The other lanes hold their markers from
+  // their fills in the aligned state, and the earliest lane must reach the
+  // fill limit, ending the wait, before the extra marker comes. A pairing
+  // with it would overflow that lane's buffer in the settling rounds.
+  task automatic lane_reset_and_extra_marker(int lane, int position);
+    int frame;
+    int realigns;
+    fault_t fault;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    next_position(2000);
+    frame = frame_now() + 1;
+    realigns = realigns_seen;
+    fault.lane = lane;
+    fault.word_index = longint'(frame) * FRAME_WORDS + position;
+    fault.word = marker_word();
+    faults.push_back(fault);
+    allow_loss(longint'(frame) * FRAME_WORDS - 4, frame + 1);
+    lane_reset_at_marker_round(lane, frame, 20.0);
+    wait_word(frame + 1, 800);
+    if (realigns_seen != realigns + 1) fail("no realignment after a lane reset at a marker round");
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane));
+    expect_errors((32'h1 << (9 + lane)) | (32'h1 << 8), 32'hFF & ~own_bits, value);
+    clear_errors();
+  endtask
+
   // Moves to the given word of this frame, or of the next one when this
   // frame is already past it
   task automatic next_position(int position);
@@ -2024,6 +2052,7 @@ module jst_tb;
     if (value[3:2] != 2'b01) fail($sformatf("status 0x%08h, expected aligned without an error", value));
     calibrate(resume);
     wait_word(resume + 1, 200);
+    lane_reset_and_extra_marker(0, 19);
     drain();
   endtask
 

@@ -447,7 +447,8 @@ Planted faults
 --------------
 
 The sign-off configuration lists four faults of the design's own hazards
-(its ``[[fault]]`` entries). Sign-off plants each in a copy of the project
+(its ``[[fault]]`` entries), two of them twice, once for each run that
+catches them. Sign-off plants each in a copy of the project
 and its build, and the fault is caught only when an item that passes on a
 clean copy fails. Each patch in ``tests/faults`` changes one line of the
 RTL.
@@ -460,10 +461,14 @@ forward_third       the pattern bank's forward from the update    bench ``banks`
                     stale bank entry
 wait_fill_limit     the end of the marker wait and the settling   bench ``skew_fast``: after the lane reset
                     at a waiting lane's fill of 28 words, so      at a marker round the timeout bit (0x100)
-                    only the 14-word timeout ends them            is missing from the errors register
+                    only the 14-word timeout ends them            is missing from the errors register;
+                                                                  bench ``markers``: the same after the reset
+                                                                  of lane 0 at a marker round
 ring_request_kept   the withdrawal of a pending load or snapshot  bench ``resets_together``: ``peak_limit``
                     request by core reset in the ring domain      reads 0 after the core reset 1 ns after a
-                                                                  frame end, and later writes do not land
+                                                                  frame end, and later writes do not land;
+                                                                  bench ``ring``: no overrun after a core
+                                                                  reset 1 ns after a load frame ends
 gray_launch_far     the placement of the Gray launch flop         ``gray-bus``: spread of
                     ``lanes[1].lane_rx.wptr_gray[2]``, moved to   ``ingress.lanes[1].wptr_synchronizer``
                     the east end of the top row of the final DEF  374 ps at slow, 249 ps at typical and
@@ -492,12 +497,32 @@ at slow) and 91.7 ps on L13 (``ingress.lanes[1].wptr_synchronizer``). Moving the
 flop raised the spread only to 161 ps at slow and passed at typical and
 fast, so the fault moves the launch flop.
 
-Each RTL fault was caught by one bench run only. The ``markers`` run
-passes without the fill limit, and the ``ring`` run passes without the
-withdrawal. The ``wait_fill_limit`` catch is the missing timeout bit in
-the errors register. The records lost in that window fall within what the
-bench allows around a lane reset, so the bench does not flag the buffer
-overflow itself, which the ingress model shows.
+Each RTL fault was first caught by one bench run only. Two now fail a
+second run, where their effect reaches that run's checks:
+
+* ``wait_fill_limit``: the ``markers`` run ends with a reset of lane 0, its
+  latest lane, seen at a marker round, and an extra marker 19 words into
+  lane 0's frame. The leading lanes hold their markers from fills of about
+  20 words and reach the limit about 16 words into lane 0's frame. Without
+  the limit they wait for the extra marker and pair with it. The bench sees
+  the missing timeout bit, as in ``skew_fast``. In a trial with the
+  simulator the run failed without the limit for an extra marker at 18, 19
+  or 20 words and passed at 16 and 22, so 19 sits in the middle of that
+  window.
+* ``ring_request_kept``: the ``ring`` run now gives a core reset alone 1 ns
+  after a load frame ends and after a read frame ends. Without the
+  withdrawal the request stays high, the core never acknowledges it after
+  the reset, and the next read reports no overrun and a wrong response.
+
+``forward_third`` still fails ``banks`` alone. Its effect needs two
+processed records of one pattern three records apart in one frame, which
+takes a break of the polarity alternation that the stream otherwise keeps.
+Only ``banks`` sends such breaks. In a trial with the simulator the
+bench's forwarding counters found 96 records there whose nearest pending
+update was three records ahead, and none in any other run. The records
+lost around a lane reset fall within what the bench allows, so the bench
+still does not flag a buffer overflow itself, which the ingress model
+shows.
 
 Latest figures
 --------------

@@ -128,6 +128,19 @@ name = "ring_request_kept"
 patch = "tests/faults/ring_request_kept.patch"
 fails = "bench:run/test=resets_together,seed=5"
 
+# The same two faults, caught by a second run each: the markers run's lane
+# reset at a marker round with a late extra marker, and the ring run's core
+# reset 1 ns after a frame ends.
+[[fault]]
+name = "wait_fill_limit_markers"
+patch = "tests/faults/wait_fill_limit.patch"
+fails = "bench:run/test=markers,seed=9"
+
+[[fault]]
+name = "ring_request_kept_ring"
+patch = "tests/faults/ring_request_kept.patch"
+fails = "bench:run/test=ring,seed=8"
+
 # The extracted SPEF would keep the moved flop's old wires, so the report
 # estimates them from the placement instead.
 [[fault]]

@@ -34,7 +34,9 @@ Bench runs are named by their ``+test`` argument.
        are expected at their index and checked. An error sets a sticky
        bit and every lane discards until the next markers.
      - ``markers`` (lost marker, extra marker, lane in reset),
-       ``resets_alone``; the ingress model
+       ``resets_alone``, ``skew_fast`` and ``skew_slow`` (the latest lane
+       held in reset for 100 words and released 5 words before its marker,
+       aligned at that frame); the ingress model
    * - DR-2
      - With a toggle for the configuration load, a ring reset alone after
        an odd number of loads flips it, the core loads an all-zero chain
@@ -50,7 +52,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Eight fraction bits, s at most 8, banks cleared after core reset
        and after each calibration.
-     - ``saturation``
+     - ``saturation`` (s_max written as 12), ``long_runs`` (s_max 3)
    * - DR-4
      - A run field saturating at 31 loses phase on long runs, and a
        tone's prediction drifts into antiphase.
@@ -142,7 +144,9 @@ Bench runs are named by their ``+test`` argument.
        the request and drops commands. After reset the core accepts a
        request only after it has seen the request low.
      - ``resets_together`` (core reset 1 ns after a frame end, and all
-       resets in each cycle of a load and of a snapshot)
+       resets in each cycle of a load and of a snapshot), ``ring`` (core
+       reset alone 1 ns after a load frame and after a read frame end,
+       with the overrun bit)
    * - DR-16
      - A core reset during a calibration leaves histogram counts in the
        tables, and records are then linearized with counts as centers.
@@ -160,9 +164,11 @@ Bench runs are named by their ``+test`` argument.
      - The wait and the settling rounds also end, as at a timeout, when a
        waiting lane's fill reaches 28 words. The specification derives the
        limit.
-     - ``markers`` (lost marker on the latest lane at about 20 words),
-       ``skew_fast`` (lane reset at a marker round, which fails without the
-       limit); the ingress model
+     - ``markers`` (lost marker on the latest lane at about 20 words, and
+       a reset of that lane at a marker round with an extra marker that
+       comes between the fill limit and the timeout), ``skew_fast`` (lane
+       reset at a marker round); both fail without the limit; the ingress
+       model
    * - DR-18
      - A strobe's holdoff length depends on the cycle in which a holdoff
        write takes effect, which is not seen at the ports. With strobes

@@ -559,6 +559,17 @@ module jst_tb;
     end
   endfunction
 
+  // Idle and marker words carry no meaning below bit 38. The bench fills
+  // those bits, so that a unit that takes a field from them shows in the
+  // events.
+  function automatic bit [39:0] with_unused_bits(bit [39:0] word, int lane, longint word_index);
+    longint unsigned mixed;
+    if (word[39:38] == 2'(TYPE_EDGE)) return word;
+    mixed = longint'(4 * word_index + lane + 1) * 64'h9E37_79B9_7F4A_7C15;
+    word[37:0] = mixed[63:26];
+    return word;
+  endfunction
+
   function automatic void drive_lane(int lane);
     bit [39:0] word;
     word = idle_word();
@@ -581,6 +592,7 @@ module jst_tb;
         word = stream_word(lane, lane_word[lane]);
         foreach (faults[i])
           if (faults[i].lane == lane && faults[i].word_index == lane_word[lane]) word = faults[i].word;
+        word = with_unused_bits(word, lane, lane_word[lane]);
         note_sent(lane_word[lane]);
       end
     end
@@ -1238,6 +1250,34 @@ module jst_tb;
     lane_rst_n[lane] = 1;
   endtask
 
+  // A reset of the given lane that the reader sees at the marker round of
+  // the next frame, and an extra marker the given number of words into the
+  // lane's frame, after the release. The other lanes hold their markers from
+  // their fills in the aligned state, and the earliest lane must reach the
+  // fill limit, ending the wait, before the extra marker comes. A pairing
+  // with it would overflow that lane's buffer in the settling rounds.
+  task automatic lane_reset_and_extra_marker(int lane, int position);
+    int frame;
+    int realigns;
+    fault_t fault;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    next_position(2000);
+    frame = frame_now() + 1;
+    realigns = realigns_seen;
+    fault.lane = lane;
+    fault.word_index = longint'(frame) * FRAME_WORDS + position;
+    fault.word = marker_word();
+    faults.push_back(fault);
+    allow_loss(longint'(frame) * FRAME_WORDS - 4, frame + 1);
+    lane_reset_at_marker_round(lane, frame, 20.0);
+    wait_word(frame + 1, 800);
+    if (realigns_seen != realigns + 1) fail("no realignment after a lane reset at a marker round");
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane));
+    expect_errors((32'h1 << (9 + lane)) | (32'h1 << 8), 32'hFF & ~own_bits, value);
+    clear_errors();
+  endtask
+
   // Moves to the given word of this frame, or of the next one when this
   // frame is already past it
   task automatic next_position(int position);
@@ -1353,7 +1393,36 @@ module jst_tb;
     if (realigns_seen != 2) fail("no realignment after a lane reset at a marker round");
     expect_errors((32'h1 << 10) | (32'h1 << 8), 32'hDD, value);
     clear_errors();
+    lane_reset_before_marker(1);
     drain();
+  endtask
+
+  // LONG LANE RESET ENDING BEFORE A MARKER
+  // The lane is held in reset for 100 words and released 5 words before it
+  // sends its marker. Words that arrive during the reset are not written, so
+  // the lane's buffer is empty at the release and its marker reaches the
+  // reader in time. With the latest lane, a buffer that kept words from the
+  // reset would hold the marker back past the wait.
+  task automatic lane_reset_before_marker(int lane);
+    int frame;
+    int realigns;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    next_position(2000);
+    frame = frame_now() + 1;
+    realigns = realigns_seen;
+    allow_loss(slowest_word - 64, frame);
+    while (lane_word[lane] < longint'(frame) * FRAME_WORDS - 105) @(posedge core_clk);
+    between_core_edges();
+    lane_rst_n[lane] = 0;
+    while (lane_word[lane] < longint'(frame) * FRAME_WORDS - 5) @(posedge core_clk);
+    between_core_edges();
+    lane_rst_n[lane] = 1;
+    wait_word(frame, 800);
+    if (realigns_seen != realigns + 1) fail($sformatf("no realignment after the long reset of lane %0d", lane));
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane)) | (32'h1 << (9 + lane));
+    expect_errors(32'h1 << (9 + lane), 32'h1FFF & ~own_bits, value);
+    clear_errors();
   endtask
 
   // EACH RESET ALONE
@@ -1409,6 +1478,55 @@ module jst_tb;
     read_reg(ADDR_STATUS, value);
     if (value[2:0] != 3'b100) fail($sformatf("status 0x%08h, expected aligned without tables", value));
     drain();
+  endtask
+
+  // CALIBRATION WHILE TRACKING
+  // Processing stops at the record that meets the calibration start and
+  // resumes after the next aligned marker round. The weight updates still
+  // queued at the start are applied by the first records after it, so every
+  // record sees exactly the updates of the records six before it, whatever
+  // the length of the pause. Other pauses come in whole rounds of four
+  // cycles. The parity of this one is that of the distance from the start to
+  // the round boundary, which holds while the ingress stays aligned, so a
+  // lane reset realigns the rounds between tries until an odd pause is seen.
+  longint strobe_edge = -1;
+  longint strobe_pause = -1;    // empty cycles before the last strobe that followed a pause
+
+  always @(negedge core_clk)
+    if (core_rst_n === 1'b1 && trig_valid === 1'b1) begin
+      if (strobe_edge >= 0 && absolute_edge - strobe_edge > 64) strobe_pause = absolute_edge - strobe_edge - 1;
+      strobe_edge = absolute_edge;
+    end
+
+  task automatic calibrate_while_tracking(int lane);
+    int resume;
+    int frame;
+    int realigns;
+    bit odd_pause;
+    bit [31:0] own_bits;
+    bit [31:0] value;
+    if (registers.cal_k != 0) write_reg(ADDR_CAL_CONFIG, 0);
+    own_bits = (32'h1 << lane) | (32'h1 << (4 + lane)) | (32'h1 << (9 + lane));
+    odd_pause = 0;
+    for (int attempt = 0; attempt < 4 && !odd_pause; attempt++) begin
+      if (attempt > 0) begin
+        next_position(1500);
+        frame = frame_now();
+        realigns = realigns_seen;
+        allow_loss(slowest_word - 64, frame + 1);
+        lane_reset_pulse(lane, 20.0);
+        wait_word(frame + 1, 800);
+        if (realigns_seen != realigns + 1) fail($sformatf("no realignment after the reset of lane %0d", lane));
+        expect_errors(32'h1 << (9 + lane), 32'h1FFF & ~own_bits, value);
+        clear_errors();
+      end
+      strobe_pause = -1;
+      calibrate(resume);
+      wait_word(resume, 2000);
+      $display("calibration while tracking: pause of %0d cycles", strobe_pause);
+      odd_pause = strobe_pause % 2 == 1;
+    end
+    if (!odd_pause) fail("bench: no calibration start left a pause of odd length");
   endtask
 
   // RESETS TOGETHER
@@ -1546,6 +1664,11 @@ module jst_tb;
     read_reg(ADDR_DECAL, value);
     if (value[15:0] < 1000 || value[31:16] < 1000)
       fail($sformatf("decal 0x%08h after the single-bin calibration", value));
+
+    // Nearly every record hits an empty bin, so both counters saturate
+    while (model.decal_data < 65535 || model.decal_ref < 65535) @(posedge core_clk);
+    wait_core(4000);
+    expect_reg(ADDR_DECAL, 32'hFFFF_FFFF);
     drain();
   endtask
 
@@ -1776,6 +1899,30 @@ module jst_tb;
     ring_reset_pulse();
     ring_frame({1'b1, 7'(ADDR_PEAK_LIMIT), 32'h55}, 40, RING_GAP, 0, passed);
     expect_config();
+    core_reset_in_handshake();
+  endtask
+
+  // CORE RESET DURING A HANDSHAKE
+  // A core reset alone, 1 ns after the frame of a load or of a read ends,
+  // meets the request still high. The ring side withdraws it and sets the
+  // overrun bit, nothing is loaded, and the next commands pass as usual.
+  task automatic core_reset_in_handshake();
+    bit [39:0] passed;
+    bit [39:0] response;
+    for (int kind = 0; kind < 2; kind++) begin
+      write_reg(ADDR_PEAK_LIMIT, 'h0C00 + kind);
+      if (kind == 0) ring_frame({1'b1, 7'(ADDR_PEAK_LIMIT), 32'h0123}, 40, 0, 1, passed);
+      else ring_frame({1'b0, 7'(ADDR_TIE_CONFIG), 32'd0}, 40, 0, 1, passed);
+      core_reset_pulse(50.0);
+      registers = default_config();
+      repeat (2) @(negedge ring_clk);
+      read_raw(ADDR_PEAK_LIMIT, response);
+      if (response[39] !== 1'b1) fail($sformatf("no overrun after a core reset during a %s", kind == 0 ? "load" : "read"));
+      if (response[31:0] != 32'h3FFF)
+        fail($sformatf("peak_limit 0x%08h after a core reset during a %s", response[31:0], kind == 0 ? "load" : "read"));
+      write_reg(ADDR_MS_LIMIT, 'h77 + kind);
+      expect_config();
+    end
   endtask
 
   // MARKERS
@@ -1920,6 +2067,7 @@ module jst_tb;
     if (value[3:2] != 2'b01) fail($sformatf("status 0x%08h, expected aligned without an error", value));
     calibrate(resume);
     wait_word(resume + 1, 200);
+    lane_reset_and_extra_marker(0, 19);
     drain();
   endtask
 
@@ -1932,6 +2080,7 @@ module jst_tb;
     plan.mu_shift = 11;
     plan.fcw[0] = 12345;
     plan.fcw[1] = 777;
+    plan.s_max = 3;
     // Trackers 3 and 4 follow no tone, but their weights adapt to the
     // residual, so their sine and cosine reach every event
     plan.fcw[3] = 99991;
@@ -1948,6 +2097,7 @@ module jst_tb;
     wait_word(resume, 500);
     source.forced_runs.push_back(3000);
     wait_word(resume, 3500);
+    calibrate_while_tracking(0);
     drain();
     if (long_runs_seen < 1000) fail($sformatf("bench: only %0d runs above 31 bits", long_runs_seen));
   endtask
@@ -1963,6 +2113,7 @@ module jst_tb;
     longint rms_events;
     plan = all_trigger_plan();
     plan.k_rms = 10;
+    plan.s_max = 12;            // stepped as 8
     source.ddj_amplitude = 0.03;
     source.rj_sigma = 0.002;
     runs = '{1};

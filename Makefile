@@ -41,13 +41,33 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts them. The bench of release
 # 1.3's changed RTL holds every run of release 1.1's, so it stands for it here;
-# make signoff still runs release 1.1's whole configuration.
-CI_STEPS := bench single-bench place equivalence early check-floorplan
+# make signoff still runs release 1.1's whole configuration. The steps run in
+# four lanes side by side: the two benches, the speed grades, and the flow's
+# steps in order, since these share the placed layout. Each step's log goes to
+# build/ci and its tail is printed.
+comma := ,
+CI_LANES := bench single-bench grade place,equivalence,early,check-floorplan
+CI_STEPS := $(subst $(comma), ,$(CI_LANES))
+CI_DIR = $(BUILD)/ci
+CI_JOBS = SIGNOFF_JOBS=4 GRADE_JOBS=2
 
 test:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(SINGLE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+		|| { cat $(CI_DIR)/sources.log; echo "ci: patched sources failed"; exit 1; }
+	@for lane in $(CI_LANES); do \
+		( for step in $${lane//,/ }; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $(CI_JOBS) $$step > $(CI_DIR)/$$step.log 2>&1; then status=0; else status=1; fi; \
+			echo "$$status $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.status; \
+		done ) & \
+	done; wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		echo "=== $$step"; tail -n 25 $(CI_DIR)/$$step.log; \
+		read status seconds < $(CI_DIR)/$$step.status || status=1; \
+		if [ "$$status" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed in $$seconds s"; \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -73,7 +93,7 @@ COMPARE_DEFS = python3 scripts/compare_defs.py runs/release-6.sha256
 compare-defs:
 	$(COMPARE_DEFS)
 
-# SPEED GRADES (outside CI)
+# SPEED GRADES
 # Releases 1.0 and 1.3 with the core clock at 1100 and 1200 MHz, the lanes at
 # a quarter of it and the ring clock at 100 MHz, through the design and bench
 # checks. grade-files writes the design files in grade/ from each release's
@@ -84,15 +104,22 @@ grade-files: $(SINGLE_DESIGN)
 	python3 grade/generate.py --design design.json --name $(TOP)
 	python3 grade/generate.py --design $(SINGLE_DESIGN) --name $(TOP)_single
 
+# The four runs go side by side, each on GRADE_JOBS cores
+GRADE_JOBS ?= 4
+GRADE_RUNS := $(foreach speed,$(GRADE_SPEEDS),grade-$(speed) single-grade-$(speed))
+
+.PHONY: grade grade-files $(GRADE_RUNS)
+
 grade: $(SINGLE_DESIGN)
-	status=0; \
-	for speed in $(GRADE_SPEEDS); do \
-		signoff run signoff/$(TOP)_grade.toml -D speed=$$speed --only design,bench -j $(SIGNOFF_JOBS) \
-			--out $(BUILD)/signoff-grade-$$speed || status=1; \
-		signoff run signoff/$(TOP)_single_grade.toml -D speed=$$speed --only design,bench -j $(SIGNOFF_JOBS) \
-			--out $(BUILD)/signoff-single-grade-$$speed || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 4 $(GRADE_RUNS)
+
+$(addprefix grade-,$(GRADE_SPEEDS)): grade-%:
+	signoff run signoff/$(TOP)_grade.toml -D speed=$* --only design,bench -j $(GRADE_JOBS) \
+		--out $(BUILD)/signoff-grade-$*
+
+$(addprefix single-grade-,$(GRADE_SPEEDS)): single-grade-%: $(SINGLE_DESIGN)
+	signoff run signoff/$(TOP)_single_grade.toml -D speed=$* --only design,bench -j $(GRADE_JOBS) \
+		--out $(BUILD)/signoff-single-grade-$*
 
 # FULL SIGN-OFF (outside CI)
 # From a clean checkout this rebuilds synthesis, the layout to GDS, the views

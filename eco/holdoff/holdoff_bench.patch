@@ -205,10 +205,10 @@ index 14206d5..7cef22f 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 908fd0d..80839c6 100644
+index 17a0f87..29ed775 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
-@@ -655,6 +655,26 @@ module jst_tb;
+@@ -667,6 +667,26 @@ module jst_tb;
    longint mapping_pairs = 0;
    longint long_runs_seen = 0;
  
@@ -235,7 +235,7 @@ index 908fd0d..80839c6 100644
    // Throughput window
    int throughput_frame = -1;
    int throughput_first = 0;
-@@ -688,9 +708,83 @@ module jst_tb;
+@@ -700,9 +720,83 @@ module jst_tb;
      if (frames < 0) return 0;
      if (frames == 0) return merge - last_merge == longint'(item.index - last_index);
      gap = merge - last_merge - (longint'(FRAME_RECORDS) * frames - last_index + item.index);
@@ -319,7 +319,7 @@ index 908fd0d..80839c6 100644
    function automatic bit state_differs(result_t a, result_t b);
      if (a.processed != b.processed || a.pattern != b.pattern) return 1;
      for (int t = 0; t < trackers; t++) if (a.phase_next[t] != b.phase_next[t]) return 1;
-@@ -705,7 +799,11 @@ module jst_tb;
+@@ -717,7 +811,11 @@ module jst_tb;
    function automatic void switch_window();
      active = proposed;
      model.settings = active;
@@ -332,7 +332,7 @@ index 908fd0d..80839c6 100644
      window_open = 0;
      window_cal = 0;
    endfunction
-@@ -744,6 +842,9 @@ module jst_tb;
+@@ -756,6 +854,9 @@ module jst_tb;
          proposed = window_settings.pop_front();
          window_cal = window_cal_queue.pop_front();
          window_open = 1;
@@ -342,7 +342,7 @@ index 908fd0d..80839c6 100644
        end
        ITEM_WINDOW_END: begin
          if (window_open) switch_window();
-@@ -776,6 +877,7 @@ module jst_tb;
+@@ -788,6 +889,7 @@ module jst_tb;
      recent_patterns = '{-1, -1, -1, -1};
      loss_allowed = 0;
      last_valid = 0;
@@ -350,7 +350,7 @@ index 908fd0d..80839c6 100644
      realigns_seen++;
      realign_frames.push_back(frame);
    endfunction
-@@ -791,6 +893,12 @@ module jst_tb;
+@@ -803,6 +905,12 @@ module jst_tb;
      bit match_stay;
      bit match_moved;
      bit take_moved;
@@ -363,7 +363,7 @@ index 908fd0d..80839c6 100644
      longint gap;
      int pending;
      int pending_count;
-@@ -802,22 +910,44 @@ module jst_tb;
+@@ -814,22 +922,44 @@ module jst_tb;
      match_stay = have_event && fields_match(stay, event_word) && timing_matches(item, merge);
      match_moved = window_open && have_event && fields_match(moved, event_word) && timing_matches(item, merge);
  
@@ -412,7 +412,7 @@ index 908fd0d..80839c6 100644
      end else if (window_open && !moved.trigger) begin
        chosen = moved;
        take_moved = 1;
-@@ -837,16 +967,19 @@ module jst_tb;
+@@ -849,16 +979,19 @@ module jst_tb;
          fail($sformatf("no event for record %0d of frame %0d (expected peak %0d rms %0d residual %0d)",
                         item.index, item.frame, stay.peak, stay.rms, stay.r_pj));
        model.commit(item.word, stay);
@@ -432,7 +432,7 @@ index 908fd0d..80839c6 100644
        if (!chosen.settled) records_unsettled++;
        if (field_run(item.word) > 31) long_runs_seen++;
        for (int d = 1; d <= 4; d++) begin
-@@ -875,10 +1008,12 @@ module jst_tb;
+@@ -887,10 +1020,12 @@ module jst_tb;
      if (model.cal_state == 3 && chosen.counted && FRAME_RECORDS - item.index < 1500)
        fail("calibration ends too close to a marker for the bench to place the restart");
      if (have_event && chosen.trigger && (match_stay || match_moved)) begin
@@ -445,7 +445,7 @@ index 908fd0d..80839c6 100644
        end
        last_valid = 1;
        last_frame = item.frame;
-@@ -899,6 +1034,7 @@ module jst_tb;
+@@ -911,6 +1046,7 @@ module jst_tb;
      int guard;
      int latency;
      events_seen++;
@@ -453,7 +453,7 @@ index 908fd0d..80839c6 100644
      merge = core_edge - 10;
      latency = int'((core_edge - longint'(event_word[31:16])) & 65535);
      if (latency > latency_max) latency_max = latency;
-@@ -956,6 +1092,10 @@ module jst_tb;
+@@ -968,6 +1104,10 @@ module jst_tb;
      window_cal_queue.delete();
      loss_allowed = 0;
      last_valid = 0;
@@ -464,7 +464,7 @@ index 908fd0d..80839c6 100644
      resync_pending = 1;
      resync_frame = frame;
      while (items.size() > 0 && !(items[0].kind == ITEM_MARKER && items[0].frame >= frame)) void'(items.pop_front());
-@@ -987,11 +1127,23 @@ module jst_tb;
+@@ -999,11 +1139,23 @@ module jst_tb;
        assert (!$isunknown(trig_event)) else $error("trig_event is unknown with trig_valid");
        on_event(trig_event);
      end
@@ -488,7 +488,7 @@ index 908fd0d..80839c6 100644
    // One frame of the given length. Returns what the stop passed on, which
    // is its old chain.
    task automatic ring_frame(input bit [39:0] command, input int length, input int gap,
-@@ -2058,6 +2210,192 @@ module jst_tb;
+@@ -2209,6 +2361,192 @@ module jst_tb;
      if (realigns_seen != 1) fail("bench: the lost marker was not passed");
    endtask
  
@@ -681,7 +681,7 @@ index 908fd0d..80839c6 100644
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2072,6 +2410,7 @@ module jst_tb;
+@@ -2223,6 +2561,7 @@ module jst_tb;
        "long_runs": test_long_runs();
        "saturation": test_saturation();
        "settling": test_settling();

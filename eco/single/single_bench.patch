@@ -245,10 +245,10 @@ index 7cef22f..8ff4ab0 100644
  
  endpackage
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index 80839c6..790d50a 100644
+index 29ed775..e19d209 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
-@@ -675,6 +675,19 @@ module jst_tb;
+@@ -687,6 +687,19 @@ module jst_tb;
    int writes_inside = 0;
    longint residual_counts[256];                 // settled records by residual magnitude, the last bin open
  
@@ -268,7 +268,7 @@ index 80839c6..790d50a 100644
    // Throughput window
    int throughput_frame = -1;
    int throughput_first = 0;
-@@ -747,15 +760,31 @@ module jst_tb;
+@@ -759,15 +772,31 @@ module jst_tb;
      end
    endfunction
  
@@ -302,7 +302,7 @@ index 80839c6..790d50a 100644
      if (cycle == model.strobe_cycle + 1) hold_first_hits++;
      if (model.hold_short == model.hold_long && cycle == model.hold_long) hold_last_hits++;
    endfunction
-@@ -771,6 +800,10 @@ module jst_tb;
+@@ -783,6 +812,10 @@ module jst_tb;
      if (model.strobe_outcome(merge, merge) == STROBE_SUPPRESSED)
        fail($sformatf("strobe in cycle %0d falls in the holdoff of the strobe in cycle %0d, which ends in cycle %0d",
                       cycle, model.strobe_cycle, model.hold_short));
@@ -313,7 +313,7 @@ index 80839c6..790d50a 100644
      note_length(model.given_at(merge));
      if (model.hold_short == model.hold_long && model.hold_long > model.strobe_cycle && cycle == model.hold_long + 1)
        hold_after_hits++;
-@@ -897,6 +930,8 @@ module jst_tb;
+@@ -909,6 +942,8 @@ module jst_tb;
      bit shows_stay;
      bit shows_moved;
      int outcome;
@@ -322,7 +322,7 @@ index 80839c6..790d50a 100644
      longint merge_low;
      longint merge_high;
      longint gap;
-@@ -910,9 +945,12 @@ module jst_tb;
+@@ -922,9 +957,12 @@ module jst_tb;
      match_stay = have_event && fields_match(stay, event_word) && timing_matches(item, merge);
      match_moved = window_open && have_event && fields_match(moved, event_word) && timing_matches(item, merge);
  
@@ -337,7 +337,7 @@ index 80839c6..790d50a 100644
      shows_stay = stay.trigger && outcome == STROBE_GIVEN;
      shows_moved = moved.trigger && outcome == STROBE_GIVEN;
  
-@@ -967,14 +1005,17 @@ module jst_tb;
+@@ -979,14 +1017,17 @@ module jst_tb;
          fail($sformatf("no event for record %0d of frame %0d (expected peak %0d rms %0d residual %0d)",
                         item.index, item.frame, stay.peak, stay.rms, stay.r_pj));
        model.commit(item.word, stay);
@@ -357,7 +357,7 @@ index 80839c6..790d50a 100644
      void'(items.pop_front());
      records_judged++;
      if (chosen.processed) begin
-@@ -1096,6 +1137,7 @@ module jst_tb;
+@@ -1108,6 +1149,7 @@ module jst_tb;
      strobe_window = -1;
      holdoff_new_taken = 0;
      window_ms.delete();
@@ -365,7 +365,7 @@ index 80839c6..790d50a 100644
      resync_pending = 1;
      resync_frame = frame;
      while (items.size() > 0 && !(items[0].kind == ITEM_MARKER && items[0].frame >= frame)) void'(items.pop_front());
-@@ -1144,6 +1186,25 @@ module jst_tb;
+@@ -1156,6 +1198,25 @@ module jst_tb;
      return int'($ceil(ring_cycles * ring_period_ns / period_ns));
    endfunction
  
@@ -391,7 +391,7 @@ index 80839c6..790d50a 100644
    // One frame of the given length. Returns what the stop passed on, which
    // is its old chain.
    task automatic ring_frame(input bit [39:0] command, input int length, input int gap,
-@@ -1178,6 +1239,8 @@ module jst_tb;
+@@ -1190,6 +1251,8 @@ module jst_tb;
      window_settings.push_back(next);
      window_cal_queue.push_back(address == ADDR_CONTROL && data[8]);
      items.push_back(item);
@@ -400,7 +400,7 @@ index 80839c6..790d50a 100644
      ring_command(1, address, data, passed);
      registers = next;
      item = make_item(ITEM_WINDOW_END);
-@@ -1196,6 +1259,7 @@ module jst_tb;
+@@ -1208,6 +1271,7 @@ module jst_tb;
    task automatic read_reg(input int address, output bit [31:0] value);
      bit [39:0] passed;
      ring_command(0, address, '0, passed);
@@ -408,7 +408,7 @@ index 80839c6..790d50a 100644
      ring_command(0, 'h7F, '0, passed);
      value = passed[31:0];
      if (passed[38:32] != 7'(address))
-@@ -1215,6 +1279,26 @@ module jst_tb;
+@@ -1227,6 +1291,26 @@ module jst_tb;
        expect_reg(address, config_register(registers, address, trackers));
    endtask
  
@@ -435,7 +435,7 @@ index 80839c6..790d50a 100644
    // BRING-UP
    task automatic power_on();
      bit [31:0] build;
-@@ -1278,7 +1362,7 @@ module jst_tb;
+@@ -1290,7 +1374,7 @@ module jst_tb;
    endtask
  
    function automatic bit [31:0] control_bits(bit cal_start, bit error_clear);
@@ -444,7 +444,7 @@ index 80839c6..790d50a 100644
    endfunction
  
    // Starts a calibration early in a frame, so that the clear ends well
-@@ -1819,6 +1903,7 @@ module jst_tb;
+@@ -1942,6 +2026,7 @@ module jst_tb;
      bit [39:0] passed;
      bit [39:0] response;
      bit [31:0] value;
@@ -452,7 +452,7 @@ index 80839c6..790d50a 100644
      int loads;
      random = new(longint'(seed) + 99);
      power_on();
-@@ -1832,6 +1917,20 @@ module jst_tb;
+@@ -1955,6 +2040,20 @@ module jst_tb;
        write_reg(address, value);
      end
      expect_config();
@@ -473,7 +473,7 @@ index 80839c6..790d50a 100644
  
      // Status and unmapped addresses ignore writes and read 0
      write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
-@@ -1854,6 +1953,7 @@ module jst_tb;
+@@ -1977,6 +2076,7 @@ module jst_tb;
      ring_reset_pulse();
      repeat (4) @(negedge ring_clk);
      expect_config();
@@ -481,7 +481,7 @@ index 80839c6..790d50a 100644
  
      // Core reset alone restores the defaults, after one load and after two
      write_reg(ADDR_PEAK_LIMIT, 'h0AAA);
-@@ -1861,6 +1961,8 @@ module jst_tb;
+@@ -1984,6 +2084,8 @@ module jst_tb;
      registers = default_config();
      repeat (2) @(negedge ring_clk);
      expect_config();
@@ -490,7 +490,7 @@ index 80839c6..790d50a 100644
      write_reg(ADDR_TIE_CONFIG, 9);
      write_reg(ADDR_PJ_CONFIG, 3);
      core_reset_pulse(50.0);
-@@ -2394,6 +2496,304 @@ module jst_tb;
+@@ -2545,6 +2647,304 @@ module jst_tb;
               lengths_old, lengths_new, writes_inside);
      $display("FIGURE trigger_latency_cycles %0d", latency_max);
      $display("strobes given %0d, suppressed %0d", events_seen, strobes_suppressed);

@@ -59,8 +59,11 @@ $(SINGLE_DESIGN): $(SINGLE_RTL) $(ECO_BENCH_PATCH) $(SINGLE_BENCH_PATCH) $(wildc
 	$(COPY_DESIGN) $(SINGLE_RTL) $(SINGLE_SOURCE) $@
 
 # BENCH, COVERAGE AND MUTANTS OF THE CHANGED RTL
+# CI leaves out the mutants (see the Makefile's CI section)
+SINGLE_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+
 single-bench: $(SINGLE_DESIGN)
-	signoff run $(SINGLE_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-single-bench
+	signoff run $(SINGLE_CONFIG) --only $(SINGLE_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-single-bench
 
 # SYNTHESIS
 # The reference for the proof of the mapped netlist, by release 1.0's script

@@ -44,12 +44,15 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 # make signoff still runs release 1.1's whole configuration. The steps run in
 # four lanes side by side: the two benches, the speed grades, and the flow's
 # steps in order, since these share the placed layout. Each step's log goes to
-# build/ci and its tail is printed.
+# build/ci and its tail is printed. The mutants check of release 1.3's changed
+# RTL is left out of CI to keep it within an hour: its bench compiles as one
+# large unit and took the longest of all steps; it runs in make single-bench
+# and in make signoff's whole run of that configuration.
 comma := ,
 CI_LANES := bench single-bench grade place,equivalence,early,check-floorplan
 CI_STEPS := $(subst $(comma), ,$(CI_LANES))
 CI_DIR = $(BUILD)/ci
-CI_JOBS = SIGNOFF_JOBS=4 GRADE_JOBS=2
+CI_JOBS = SIGNOFF_JOBS=4 GRADE_JOBS=2 SINGLE_BENCH_CHECKS=lock,design,bench,coverage
 
 test:
 	@rm -rf $(CI_DIR)

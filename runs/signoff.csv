@@ -9,7 +9,7 @@ jst,exceptions,9
 jst,hold_slack_ns,0.013084
 jst,max_delays_ns,0.8
 jst,period_ns,1
-jst,power_mw,74.2995
+jst,power_mw,74.3056
 jst,setup_slack_ns,0.02933
 jst,synth_cells,29841
 jst,timed_endpoints,20330
@@ -24,7 +24,7 @@ jst_holdoff,exceptions,9
 jst_holdoff,hold_slack_ns,0.013012
 jst_holdoff,max_delays_ns,0.8
 jst_holdoff,period_ns,1
-jst_holdoff,power_mw,74.3278
+jst_holdoff,power_mw,74.3339
 jst_holdoff,setup_slack_ns,0.02933
 jst_holdoff,synth_cells,30077
 jst_holdoff,timed_endpoints,20462
@@ -39,7 +39,7 @@ jst_single,exceptions,9
 jst_single,hold_slack_ns,0.013026
 jst_single,max_delays_ns,0.8
 jst_single,period_ns,1
-jst_single,power_mw,74.331
+jst_single,power_mw,74.3371
 jst_single,setup_slack_ns,0.029054
 jst_single,synth_cells,29922
 jst_single,timed_endpoints,20470
@@ -54,7 +54,7 @@ jst_spares,exceptions,9
 jst_spares,hold_slack_ns,0.013017
 jst_spares,max_delays_ns,0.8
 jst_spares,period_ns,1
-jst_spares,power_mw,74.3292
+jst_spares,power_mw,74.3353
 jst_spares,setup_slack_ns,0.029054
 jst_spares,synth_cells,30077
 jst_spares,timed_endpoints,20462

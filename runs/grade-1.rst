@@ -1,8 +1,8 @@
 Speed grades G1: the bench with the ring clock apart
 =====================================================
 
-We ran the bench of releases 1.0 and 1.3 with the core clock at 1100 and
-1200 MHz (0.909 and 0.833 ns), the lanes at four core periods less 200 ppm
+Run G1 put the bench of releases 1.0 and 1.3, with the core clock at 1100
+and 1200 MHz (0.909 and 0.833 ns), the lanes at four core periods less 200 ppm
 and ring_clk at 10 ns, through the design and bench checks of the sign-off
 command (``make grade``). All four pass.
 

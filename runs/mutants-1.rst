@@ -2,11 +2,11 @@ Bench against the survivors of two mutant draws
 ===============================================
 
 The mutants check of release 1.3's configuration, run with ``--seed 2``
-and ``--seed 3`` on the side at release 1.3 (record single-1), left survivors in release 1.0's
-logic. Seed 3 reached 83.3% of all mutants, under the 85% bar. We read
-each survivor against the interface notes, worked out what it changes at
-the trigger outputs, the ring and the status bits, and then wrote a check
-in the bench of release 1.0 (``tb/``), which releases 1.1 and 1.3 carry
+and ``--seed 3`` on the side at release 1.3 (record single-1), left survivors in
+release 1.0's logic. Seed 3 reached 83.3% of all mutants, under the 85%
+bar. Each survivor was read against the interface notes for what it
+changes at the trigger outputs, the ring and the status bits, and then
+got a check in the bench of release 1.0 (``tb/``), which releases 1.1 and 1.3 carry
 through their bench patches. Each check was first seen to catch its
 mutant, applied by hand to a scratch copy of the patched RTL and run in
 the simulator. No run was added.
@@ -165,8 +165,8 @@ folder holds no layout.
 A draw never judged before
 --------------------------
 
-After the checks above were written, ``--seed 4`` drew mutants that no one
-had read. It fails the bar for all mutants, and we report it as it came,
+After the checks above were written, ``--seed 4`` drew mutants that had not
+been read before. It fails the bar for all mutants and is reported as it came,
 without tests aimed at it: 76.7% of all mutants (23 of 30, one proved
 equivalent, one set aside as an address bit of a table macro) and 90.0%
 in control (18 of 20), in 1,578 s. Its survivors:
@@ -191,5 +191,6 @@ What stays open
 ---------------
 
 * The eight survivors above, and the nine of the seed 4 draw.
-* The bench patches of releases 1.1 and 1.3 apply to the new ``tb/`` with
-  line offsets and no fuzz, and were left as they are.
+* The bench patches of releases 1.1 and 1.3 were remade on the new
+  ``tb/`` after this record and apply with no offset
+  (``runs/release-patches.rst``).

@@ -1,8 +1,8 @@
 Speed study of release 1.3 at 1.1 and 1.2 GHz
 =============================================
 
-Release 1.3 (run SE1) is signed off with core_clk at 1.0 GHz. We timed its
-routed layout, unchanged, with core_clk at 909.1 ps (1.1 GHz) and 833.3 ps
+Release 1.3 (run SE1) is signed off with core_clk at 1.0 GHz. Its routed
+layout was timed, unchanged, with core_clk at 909.1 ps (1.1 GHz) and 833.3 ps
 (1.2 GHz), to find which faster speed grade the design can reach with its
 function unchanged cycle for cycle. ``make speed-study`` runs it (the
 Tools notes, section Speed study, name its tools and files), and its two
@@ -168,7 +168,7 @@ those paths at the library's fastest cells.
 What would meet each class
 --------------------------
 
-We grouped the failing classes by their structure. For each, the reports
+The failing classes are grouped by their structure. For each, the reports
 give the end register's own loop (a register that feeds itself, which no
 retiming or skew can move), the worst slack of the stages before and after
 it, and the class after the whole exchange (the remedies table in each

@@ -130,9 +130,12 @@ $(addprefix single-grade-,$(GRADE_SPEEDS)): single-grade-%: $(SINGLE_DESIGN)
 # that layout, then the spare cells of release 1.2 on release 1.1's layout,
 # each with its views and checks, then the single-shot trigger of release 1.3
 # in the metal of release 1.2's layout, and runs the sign-off command on all
-# four, after comparing the four final DEFs with release run R6's.
+# four, after comparing the four final DEFs with release run R6's. The layouts
+# take the patched RTL alone, so the design files of releases 1.1 and 1.3,
+# which name the patched bench too, are prerequisites of their own.
 # SIGNOFF_FLAGS passes --record or --release to the runs.
-signoff: final views checks eco eco-checks spares spares-checks single single-checks
+signoff: final views checks eco eco-checks spares spares-checks single single-checks \
+		$(ECO_DESIGN) $(SINGLE_DESIGN)
 	status=0; \
 	$(COMPARE_DEFS) || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -95,3 +95,29 @@ Release 1.3, ``signoff run signoff/jst_single.toml --release``::
     PASS  record       17 of 17 items passed, 0 s
 
 Every other check of the four runs passed.
+
+CI alone
+--------
+
+After R8, a clean clone of bdaf264 with an empty build folder ran
+``env HOME= bash .ci/run`` alone on the idle machine (15 cores). It ended
+"7 passed, 0 failed" with exit status 0 after 2,144 s (35.7 minutes):
+
+=================================================== ========== =========
+lane and step                                       seconds    result
+=================================================== ========== =========
+bench of release 1.0 (bench, coverage, mutants)     780        passed
+bench of release 1.3's changed RTL (bench,          2,143      passed
+coverage)
+speed grades (design and bench, 1.0 and 1.3 at      709        passed
+1100 and 1200 MHz)
+place, equivalence, early, check-floorplan          47, 14,    passed
+                                                    109, 18
+=================================================== ========== =========
+
+Each of the four grade runs passed its design check (14 of 14) and its
+bench check (20 of 20). The bench of release 1.3's changed RTL sets the
+time: it compiles as one large unit, once for the bench and again for
+coverage. Its mutants check, which CI left out, ran in R8 (30 of 30, 20 of
+20). A CI run measured earlier with that check in it was still running that
+lane after 43 minutes.

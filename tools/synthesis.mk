@@ -17,10 +17,14 @@ SYNTH_SDC := constraints/func.sdc
 
 synth: $(SYNTH_NETLIST)
 
+# Only release 1.0's make builds it: a variant's make names its own netlist
+# here and must never write into build/synth.
+ifeq ($(FLOW_VARIANT),base)
 $(SYNTH_NETLIST): tools/synth.tcl design.json $(DESIGN_FILES) $(SYNTH_SDC)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_NETLIST)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SYNTH_SDC) "$(SYNTH_LIBS)" $(DESIGN_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endif
 
 # EQUIVALENCE (make equivalence)
 # The last netlist of the flow through global placement, or another given on the command line.

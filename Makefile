@@ -19,6 +19,7 @@ include tools/checks.mk
 include tools/eco.mk
 include tools/single.mk
 include tools/speed.mk
+include tools/fast.mk
 
 # COMMITTED VIEWS
 # The text views are kept under views/, and each whole sign-off run holds them

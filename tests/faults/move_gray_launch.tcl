@@ -1,5 +1,9 @@
 # INPUTS
+# The final DEF of release 1.0, or another layout's given as the argument
 set def_file build/flow/results/asap7/jst/base/6_final.def
+if { $argc > 0 } {
+  set def_file [lindex $argv 0]
+}
 set launch {lanes\[1\].lane_rx.wptr_gray\[2\]}
 set sites_from_end 40
 

@@ -50,7 +50,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(FAST) \
 	SYNTH_NETLIST=$(FAST_SYNTH) FLOW_SDC=$(FAST_FLOW_SDC) DESIGN_FILES="$(FAST_FILES)" \
 	VIEWS_DIR=$(FAST_VIEWS_DIR) CHECKS_DIR=$(FAST_CHECKS_DIR) CHECK_SDC=$(FAST_SDC) \
 	VIEW_FUNC_SDC=$(FAST_SDC) VIEW_SHIFT_SDC=$(FAST_SHIFT_SDC) VIEW_SDC_INPUTS="$(FAST_SDC_INPUTS)" \
-	UNDRIVEN_SDC=$(abspath $(FAST_UNDRIVEN_SDC)) UNDRIVEN_SDC_WRITE="cat $(FAST_UNDRIVEN_SDC)" \
+	UNDRIVEN_SDC=$(FLOW_WORK)/objects/asap7/$(TOP)/$(FAST)/func_undriven.sdc UNDRIVEN_SDC_WRITE="cat $(FAST_UNDRIVEN_SDC)" \
 	PLACED_PICTURE=runs/$(FAST)/floorplan.png ROUTED_PICTURE=runs/$(FAST)/layout.png
 
 .PHONY: fast-files fast-synth fast-place fast-cts fast-route fast-final fast-views fast-checks \
@@ -140,5 +140,43 @@ FAST_BENCH_CHECKS ?= lock,design,bench
 
 fast-bench: $(SINGLE_DESIGN) $(FAST_SOURCES)
 	signoff run $(FAST_CONFIG) --only $(FAST_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-fast-bench
+
+endif
+
+# THE GRADE AGAINST THE SPEED STUDY
+# The study's timing session, at SS in the functional mode with the core at
+# 909.0 ps, once on release 1.3's routed layout (the study's prediction, read
+# again at the grade's period) and once on the grade's, each with the SPEF of
+# its own views. The table compares each of the study's failing classes.
+FAST_STUDY_DIR = $(FAST_DIR)/study
+FAST_STUDY_PERIOD = 909.0
+FAST_STUDY = $(FAST_STUDY_DIR)/compare.txt
+
+fast_study_session = CORNER=slow MODE=func CORE_PERIOD=$(FAST_STUDY_PERIOD) OUTPUT_DIR=$(FAST_STUDY_DIR)/$1 \
+	DEF_FILE=$2 SPEF_FILE=$3 SDC_FILE=constraints/speed/func.sdc SLVT_SWAP=$(FAST_STUDY_DIR)/$1_slvt_exchange.tsv \
+	$(LAYPNR) -exit -no_init -threads 1 scripts/speed/timing.tcl > $(FAST_STUDY_DIR)/$1.log 2>&1
+
+.PHONY: fast-study
+
+ifeq ($(FLOW_VARIANT),base)
+
+fast-study: $(FAST_STUDY)
+
+$(FAST_STUDY_DIR)/release/endpoints_max.tsv: $(SPEED_SCRIPTS) constraints/speed/func.sdc | single-views
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call fast_study_session,release,$(SPEED_DEF),$(SINGLE_VIEWS_DIR)/$(TOP)_slow.spef)
+
+$(FAST_STUDY_DIR)/grade/endpoints_max.tsv: $(SPEED_SCRIPTS) constraints/speed/func.sdc | fast-views
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call fast_study_session,grade,$(FAST_RESULTS)/6_final.def,$(FAST_VIEWS_DIR)/$(TOP)_slow.spef)
+
+$(FAST_STUDY): $(FAST_STUDY_DIR)/release/endpoints_max.tsv $(FAST_STUDY_DIR)/grade/endpoints_max.tsv \
+		scripts/speed/grade_compare.py
+	python3 scripts/speed/grade_compare.py --study $(FAST_STUDY_DIR)/release --grade $(FAST_STUDY_DIR)/grade \
+		--period $(FAST_STUDY_PERIOD) > $@.tmp
+	mv $@.tmp $@
+	cat $@
 
 endif

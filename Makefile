@@ -43,14 +43,17 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 # Every step runs, and the summary line counts them. The bench of release
 # 1.3's changed RTL holds every run of release 1.1's, so it stands for it here;
 # make signoff still runs release 1.1's whole configuration. The steps run in
-# four lanes side by side: the two benches, the speed grades, and the flow's
-# steps in order, since these share the placed layout. Each step's log goes to
+# four lanes side by side: the two benches, the speed grades followed by the
+# 1.1 GHz grade's lock, design and bench checks, and the flow's steps in
+# order, since these share the placed layout, release 1.0's and then the
+# 1.1 GHz grade's. Each step's log goes to
 # build/ci and its tail is printed. The mutants check of release 1.3's changed
 # RTL is left out of CI to keep it within an hour: its bench compiles as one
 # large unit and took the longest of all steps; it runs in make single-bench
 # and in make signoff's whole run of that configuration.
 comma := ,
-CI_LANES := bench single-bench grade place,equivalence,early,check-floorplan
+CI_LANES := bench single-bench grade,fast-bench \
+	place,equivalence,early,check-floorplan,fast-place,fast-equivalence,fast-early,fast-check-floorplan
 CI_STEPS := $(subst $(comma), ,$(CI_LANES))
 CI_DIR = $(BUILD)/ci
 CI_JOBS = SIGNOFF_JOBS=4 GRADE_JOBS=2 SINGLE_BENCH_CHECKS=lock,design,bench,coverage
@@ -92,10 +95,16 @@ check-floorplan: place
 # The final DEFs of releases 1.0 to 1.3 must equal those of release run R6
 COMPARE_DEFS = python3 scripts/compare_defs.py runs/release-6.sha256
 
-.PHONY: compare-defs
+# The 1.1 GHz grade's abstract keeps release 1.0's outline and pins
+COMPARE_PINS = python3 scripts/compare_pins.py views/$(TOP).lef $(FAST_VIEWS_DIR)/$(TOP).lef
+
+.PHONY: compare-defs compare-pins
 
 compare-defs:
 	$(COMPARE_DEFS)
+
+compare-pins: fast-views
+	$(COMPARE_PINS)
 
 # SPEED GRADES
 # Releases 1.0 and 1.3 with the core clock at 1100 and 1200 MHz, the lanes at
@@ -134,15 +143,21 @@ $(addprefix single-grade-,$(GRADE_SPEEDS)): single-grade-%: $(SINGLE_DESIGN)
 # four, after comparing the four final DEFs with release run R6's. The layouts
 # take the patched RTL alone, so the design files of releases 1.1 and 1.3,
 # which name the patched bench too, are prerequisites of their own.
-# SIGNOFF_FLAGS passes --record or --release to the runs.
+# The 1.1 GHz grade of release 2.0 is a layout of its own, built after them,
+# with its views and own checks; its abstract is compared with release 1.0's.
+# SIGNOFF_FLAGS passes --record or --release to the runs. The five runs go
+# SIGNOFF_SIDE at a time, each on SIGNOFF_JOBS cores.
+SIGNOFF_SIDE ?= 2
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(SPARES_CONFIG) $(SINGLE_CONFIG) $(FAST_CONFIG)
+
 signoff: final views checks eco eco-checks spares spares-checks single single-checks \
-		$(ECO_DESIGN) $(SINGLE_DESIGN)
+		$(ECO_DESIGN) $(SINGLE_DESIGN) fast-checks
 	status=0; \
 	$(COMPARE_DEFS) || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SINGLE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(COMPARE_PINS) || status=1; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE) -I CONFIG \
+		sh -c 'signoff run CONFIG -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/$$(basename CONFIG .toml).signoff.log 2>&1; \
+			status=$$?; tail -n 40 $(BUILD)/$$(basename CONFIG .toml).signoff.log; exit $$status' || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS (outside CI)

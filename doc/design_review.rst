@@ -9,7 +9,9 @@ change was read against the specification and its cases were simulated
 alone and in the whole block. That review found no fault in the RTL, and
 the five rows are faults of the specification and of the tests. DR-23 to
 DR-27 are the cases read through the plan of the single-shot trigger of
-release 1.3 before its RTL and bench were written. Each row gives the
+release 1.3 before its RTL and bench were written. SG-1 to SG-6 are the
+cases read through the plan and the limits of the 1.1 GHz speed grade of
+release 2.0 before its synthesis and layout. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -263,3 +265,74 @@ Bench runs are named by their ``+test`` argument.
        from existing decode nets.
      - ``make single-paths`` (worst read path through the spares 316.6
        ps at SS with 5% OCV, run SE1)
+   * - SG-1
+     - At 1.1 GHz the standard cells and the macros both draw about 10%
+       more, so the block's drop of 1.16% on VSS (release 1.3) rises to
+       about 1.24%, or 1.28% if leakage rose with the clock as well
+       (1.16 × 1.1). With the 1.84% that the integration notes leave to
+       the parent, the rail reaches 3.08 to 3.12%, and the limits still
+       held the macros at their 1.0 GHz figures.
+     - high
+     - The grade's limits scale the macro figures for IR analysis by 1.1
+       (1.1, 2.75 and 3.3 mW), and the power check takes the grade's own
+       activity. The integration notes restate the parent's share from the
+       grade's measured drop.
+     - sign-off's IR check of jst_fast; the parent's share in the
+       integration notes, section Release 2.0
+   * - SG-2
+     - 12 words and 48 ns of lane skew agree only at 250 MHz. At 275 MHz
+       48 ns is 13.2 words, 14 at the worst phase, and the leading lane
+       then reaches the 28-word fill wait limit in the settling rounds, so
+       the ingress never aligns. The locked function cannot absorb it.
+     - high
+     - The grade absorbs 12 words, 43.6 ns at 275 MHz, and its documents
+       give that as the PHY's skew budget. The 48 ns of the requirements
+       is written down as a miss of the grade, with that reason.
+     - ``skew_fast`` and ``skew_slow`` (12 words of skew at +200 and
+       -200 ppm) at the grade's clocks, in the bench check of jst_fast
+   * - SG-3
+     - The floorplan check holds the starting utilization of the L to 52
+       to 54%. The floorplan starts at 53.49%, which leaves about 64 um²
+       of the 12,602 um² L. A tracker queue head loaded a cycle early in
+       five trackers (about 200 flops) or carry-save products with a
+       carry vector (about 260 flops) would overrun it.
+     - high
+     - Synthesis keeps release 1.3's area. Timing is gained first by
+       repair after placement, SLVT cells of the same footprint and useful
+       skew, and a restructuring of the RTL is taken only where its area
+       fits what is left.
+     - the floorplan check of the fast variant in CI
+   * - SG-4
+     - The scan ports' functional budget is half the period of the
+       chain's clock, 0.5 ns for the core chains at 1.0 GHz. At 0.909 ns
+       the constraints give 0.4545 ns, and a configuration that kept
+       0.5 ns would fail the constraints check.
+     - low
+     - The grade's configuration takes half its own core period,
+       0.4545 ns, for the scan ports in the functional mode.
+     - early sign-off run of jst_fast in CI
+   * - SG-5
+     - At the grade the bench's lane resets last 20 core periods
+       (18.18 ns) against the interface notes' 20 ns, and its order-free
+       window after a write's frame is one ring period (12 core edges)
+       against the notes' 10 core cycles.
+     - low
+     - The interface notes give the grade's windows in core cycles and in
+       ns: the lane reset minimum as five lane periods (18.18 ns) and the
+       window after a write's frame as one ring period (10 ns).
+     - the locked bench at the grade's clocks: ``resets_alone``,
+       ``resets_together`` and ``markers`` (lane resets), ``holdoff``
+       (writes and re-arms inside the window)
+   * - SG-6
+     - The grade's lane period is 3.6352 ns, rounded down, while the bench
+       grades of run G1 round to the nearest 0.1 ps (3.6353 ns), above the
+       exact 3.63527 ns, and the speed study timed 909.1 ps and 3635.6 ps,
+       both longer than the grade's periods. A constraint with a lane clock
+       slower than the PHY may deliver would pass, and the study's margins
+       are read at the wrong period.
+     - low
+     - The limits, the grade's design file and its constraints take
+       3.6352 ns and 909.0 ps, rounded down as release 1.0's 3.9992 ns.
+       The closure record compares each class's slack with the study's
+       prediction read again at 909.0 ps.
+     - sign-off's SDC check of jst_fast; the closure record of the grade

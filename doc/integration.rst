@@ -125,6 +125,77 @@ that window, or re-arms only after it has seen the strobe. With ``single``
 at 0 and ``arm`` never written the block behaves as release 1.2, cycle
 for cycle.
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1.1 GHz speed grade of the block, level ``jst_fast``: a new
+synthesis and layout of release 1.3's function, cycle for cycle, for the
+same place in the parent ("Jitter-separation trigger: specification",
+section Speed grade at 1.1 GHz). For the parent, these change:
+
+* core_clk runs at 1.1 GHz (0.909 ns) and each lane clock at 275 MHz
+  (3.6352 ns, a quarter of the core clock, 200 ppm fast, rounded down to
+  0.1 ps). ring_clk and scan shift stay at 100 MHz. Setup uncertainty is
+  28 ps on core_clk, 110 ps on the lane clocks and 300 ps on ring_clk, and
+  hold uncertainty stays 10 ps;
+* the timing models are the grade's own. ``views/fast`` holds its Liberty
+  views at the slow and fast corners, the SDC of both modes and the
+  Gray-bus report. Note that ``views/jst_fast.lib`` is release 1.0's model
+  at FF and not the grade's;
+* the PHY's lane-to-lane skew budget is 12 words, 43.6 ns at 275 MHz.
+  The requirements' 48 ns would be 13.2 words, which the locked ingress
+  cannot absorb, so the grade misses it (the specification, section Speed
+  grade at 1.1 GHz);
+* a write whose frame ends within one ring period (10 ns, 11.0 core
+  cycles) of an expected strobe may land before or after it, where
+  section Release 1.3 gives 10 core cycles. A controller that re-arms near
+  an expected strobe reads ``armed`` after that window. The lane reset
+  minimum is 18.18 ns (five lane periods), and the core and ring resets
+  keep 50 and 40 ns ("Interface of the jitter-separation trigger",
+  section Speed grade at 1.1 GHz);
+* power and IR drop, in the table below;
+* the figures that rest on the grade's layout are not known yet: the
+  insertion delay and skew of each clock tree (TBD-FAST), the timing
+  model's clock tree paths and port arcs (TBD-FAST), and the scan chain
+  lengths with the time of a load of the longest chain (TBD-FAST).
+
+These stay as in release 1.0:
+
+* the outline, the notch and every pin's layer, shape and position, so
+  the grade's abstract in ``views/fast`` has the SIZE and pins of
+  ``views/jst.lef``;
+* the supply pins, the M7 VDD and VSS straps, which the parent feeds from
+  M8 through V7;
+* the port budgets: trigger outputs 500 ps after core_clk's mean arrival,
+  lane inputs 1.4 ns after the lane clock's edge at the pin, ring ports
+  5.0 ns from ring_clk's mean arrival, and 800 ps from each reset pin to
+  its first synchronizer stage. Every input is driven by a
+  BUFx4_ASAP7_75t_R and every port carries 4 fF;
+* the scan-port budgets, half the period of the chain's clock. In the
+  functional mode that is 0.4545 ns for the core chains (1.8176 ns for
+  the lane chains and 5.0 ns for the ring chain), and in shift mode
+  5.0 ns.
+
+At 1.1 GHz the cells and the macros draw about 10% more current than at
+1.0 GHz, so the block's drop rises and the parent's share of release 1.3
+does not hold for the grade. The grade's IR analysis takes 1.1 mW for each
+lane buffer, 2.75 mW for each table and 3.3 mW for each pattern bank,
+and its activity from the workload run at the grade's clocks.
+
+====================================== ================== ================
+figure                                 release 1.3        release 2.0
+====================================== ================== ================
+power, mW                              74.34 (R8)         TBD-FAST
+IR drop VSS, %                         1.16 (S10)         TBD-FAST
+IR drop VDD, %                         at most 1.16 (S10) TBD-FAST
+parent's share of the 3% budget        1.84               TBD-FAST
+====================================== ================== ================
+
+The parent's share is 3% less the block's drop on its worse rail. Run S10
+records the worse rail alone, VSS, so release 1.3's VDD drop is given as a
+bound; releases 1.0 to 1.2 read 1.06% on VDD. These figures are
+estimates, for the reasons of section Estimates.
+
 Outline and notch
 -----------------
 

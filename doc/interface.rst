@@ -552,3 +552,71 @@ control write with arm at 0 while disarmed  the block stays disarmed, whatever t
 error_clear, single)
 core reset while armed                      disarmed, single reads 0
 =========================================== ==========================================
+
+Speed grade at 1.1 GHz
+----------------------
+
+From release 2.0 the block also comes as a 1.1 GHz grade, level
+``jst_fast``. Its function is release 1.3's, cycle for cycle, and its ports
+and registers are those above. core_clk runs at 0.909 ns, each lane clock
+at 3.6352 ns (a quarter of the core clock, 200 ppm fast, rounded down to
+0.1 ps) and ring_clk at 10 ns, and scan shift stays at 100 MHz. A rule
+above that counts core cycles holds at the grade in core cycles, so only
+its length in ns changes. The 12 words of lane-to-lane skew that the
+block absorbs (section Stream and framing) are 43.6 ns at the grade. The
+windows that verification needs at the grade:
+
+=============================================== =========================== ============================
+window                                          count                       at the grade
+=============================================== =========================== ============================
+merged record register to trig_valid            10 core cycles, exactly     9.09 ns
+configuration write in effect, after the core's 2 core cycles at most       1.82 ns
+synchronizer shows the load request
+write's effect after the ring_clk edge that     1 ring cycle                10 ns, 11.0 core cycles
+ends its frame (holdoff, arm), order free
+status capture after the ring_clk edge that     12 ring cycles at most      120 ns, 132.0 core cycles
+ends a read's frame
+ring handshake                                  12 ring cycles at most      120 ns
+frame ends that never meet a handshake          16 ring cycles apart        160 ns
+holdoff of H                                    H core cycles               H × 0.909 ns (65,535:
+                                                                            59.57 us)
+reset seen, after the input changes             2 to 3 cycles of its domain core 1.82 to 2.73 ns, lane
+                                                                            7.27 to 10.91 ns, ring 20 to
+                                                                            30 ns
+marker wait, from the first marker at a head    56 core cycles (14 words)   50.90 ns
+settling before the marker round                16 core cycles              14.54 ns
+table clear, rebuild, pattern bank clear        256, 512, 128 core cycles   232.70, 465.41, 116.35 ns
+=============================================== =========================== ============================
+
+Where the sections Trigger holdoff and Single-shot trigger, and the table
+of Where requests meet, give a window of 10 core cycles after the
+ring_clk edge at which a write's frame ends, that window is one ring
+period at 1.0 GHz, and it stays one ring period (10 ns) at the grade.
+At 0.909 ns that is 11.0 core cycles. The testbench rounds it up: a strobe
+in any of the 12 core cycles that follow the last core edge before that
+ring_clk edge may take the old or the new value, and every later strobe
+takes the new one. The first strobe that an arming write lets through
+comes no later than one core cycle after the window. Likewise a read
+captures its register within 12 ring cycles (120 ns) after the end of its
+frame, which the testbench counts as 133 core cycles at the grade. A
+controller that fits ring traffic into a holdoff must count the holdoff
+at 0.909 ns a cycle.
+
+Minimum reset lengths at the grade:
+
+============ ========== ================================================
+reset        minimum    in cycles at the grade
+============ ========== ================================================
+core_rst_n   50 ns      5 ring cycles, 55.0 core cycles, 13.75 lane
+                        cycles
+lane_rst_nN  18.18 ns   20 core cycles, five lane periods
+                        (5 × 3.6352 = 18.176 ns)
+ring_rst_n   40 ns      4 ring cycles, 44.0 core cycles
+============ ========== ================================================
+
+The core and ring resets keep their lengths in ns, because they are
+counted in ring cycles. The testbench's lane resets count core periods,
+so they last five lane periods, 20 × 0.909 = 18.18 ns at the grade,
+against 20 ns at 1.0 GHz, where 20 ns is also five lane periods. The
+grade's minimum is therefore five lane periods and 20 core cycles, not
+20 ns. The effect of each reset is that of the section Resets.

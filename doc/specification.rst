@@ -407,6 +407,44 @@ scan_en, which metal alone can do), and the spares add nothing to the
 chains' length. The spares and tie cells add 0.97 uW of leakage at TT
 (17.9 nW a cluster, from the LVT Liberty of the typical corner).
 
+Speed grade at 1.1 GHz
+----------------------
+
+Release 2.0 is a 1.1 GHz grade of the block, level ``jst_fast``: a new
+synthesis and layout of release 1.3's function, cycle for cycle, in
+release 1.0's outline and pins. Every other target of the requirements
+is kept, except the lane skew in ns (below).
+
+============== ============= =================== ========
+clock          func          setup uncertainty   shift
+============== ============= =================== ========
+core_clk       0.909 ns      28 ps               10 ns
+lane_clk0..3   3.6352 ns     110 ps              10 ns
+ring_clk       10 ns         300 ps              10 ns
+============== ============= =================== ========
+
+The lane period is four core periods less 200 ppm, rounded down to 0.1 ps
+as 3.9992 ns is at 1.0 GHz. Hold uncertainty stays 10 ps, and the
+crossings and reset inputs keep their 0.8 ns bound. It still lies below
+one core period, and the lane buffer fill bound of section Memories
+holds, because the fill seen in the core lags the writer by at most
+0.8 + 2 × 0.909 = 2.62 ns, less than one lane period. The windows and
+reset lengths at the grade are in the interface notes, section Speed
+grade at 1.1 GHz.
+
+Lane skew
+  The buffers and the ingress are unchanged, so the grade absorbs
+  12 words of lane-to-lane skew, as at 1.0 GHz. At 275 MHz that is
+  12 × 3.6352 = 43.6 ns, and 43.6 ns is the grade's skew budget for the
+  PHY. The requirements' 48 ns would be 13.2 words, 14 whole words at the
+  worst phase. The leading lane would then hold 8 + 1 + 1 + 14 = 24 words
+  when the last marker arrives, and the four settling rounds would raise
+  it to 28, the fill wait limit (section Memories, Lane buffer fill), so
+  the reader would discard the markers and never align. The limit and
+  the rest of the function are locked with release 1.3's, so the grade
+  cannot absorb 48 ns. The grade misses the requirements' 48 ns of lane
+  skew for this reason.
+
 Status
 ------
 

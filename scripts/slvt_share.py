@@ -23,19 +23,31 @@ def def_masters(lines):
         elif inside:
             match = DEF_COMPONENT.match(line)
             if match:
-                yield match.group(2)
+                yield match.group(1), match.group(2)
 
 
 def verilog_masters(lines):
     for line in lines:
         match = VERILOG_INSTANCE.match(line)
         if match and match.group(1) not in VERILOG_KEYWORDS:
-            yield match.group(1)
+            yield match.group(2), match.group(1)
+
+
+def unit_of(name):
+    """The unit whose instance path starts the cell's name. Cells that the
+    layout adds (trees, repair and hold buffers) and the top's glue carry
+    no unit's path."""
+    name = name.lstrip("\\").replace("\\", "")
+    if "." not in name:
+        return "top, trees, repair"
+    unit = name.split(".")[0]
+    return re.sub(r"\[[0-9]+\]$", "[*]", unit)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard-cell instances")
     parser.add_argument("design", help="placed or routed DEF, or a gate-level Verilog netlist")
+    parser.add_argument("--by-unit", action="store_true", help="also give the share of each unit")
     arguments = parser.parse_args()
 
     with open(arguments.design) as stream:
@@ -46,7 +58,8 @@ def main():
     # COUNT BY FLAVOUR
     flavours = collections.Counter()
     excluded = collections.Counter()
-    for master in masters:
+    units = collections.defaultdict(collections.Counter)
+    for name, master in masters:
         match = STANDARD_CELL.search(master)
         if not match:
             excluded["macros"] += 1
@@ -54,6 +67,7 @@ def main():
             excluded["taps, fill and decap"] += 1
         else:
             flavours[match.group(1)] += 1
+            units[unit_of(name)][match.group(1)] += 1
 
     total = sum(flavours.values())
     print(f"SLVT share of {arguments.design}")
@@ -63,6 +77,11 @@ def main():
     print(f"  total {total:8d}  standard-cell instances")
     for kind, count in sorted(excluded.items()):
         print(f"  excluded: {count} {kind}")
+    if arguments.by_unit:
+        print(f"  {'unit':20s} {'cells':>8s} {'SLVT':>8s} {'share':>6s}")
+        for unit, counts in sorted(units.items()):
+            cells = sum(counts.values())
+            print(f"  {unit:20s} {cells:8d} {counts['SL']:8d} {100.0 * counts['SL'] / cells:5.1f}%")
 
     if total == 0:
         print("FAIL no standard-cell instances found")

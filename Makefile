@@ -146,9 +146,10 @@ $(addprefix single-grade-,$(GRADE_SPEEDS)): single-grade-%: $(SINGLE_DESIGN)
 # The 1.1 GHz grade of release 2.0 is a layout of its own, built after them,
 # with its views and own checks; its abstract is compared with release 1.0's.
 # SIGNOFF_FLAGS passes --record or --release to the runs. The five runs go
-# SIGNOFF_SIDE at a time, each on SIGNOFF_JOBS cores.
+# SIGNOFF_SIDE at a time, each on SIGNOFF_JOBS cores, the two with the
+# largest benches first; each run's log is build/<configuration>.signoff.log.
 SIGNOFF_SIDE ?= 2
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(SPARES_CONFIG) $(SINGLE_CONFIG) $(FAST_CONFIG)
+SIGNOFF_CONFIGS = $(SINGLE_CONFIG) $(FAST_CONFIG) $(CONFIG) $(ECO_CONFIG) $(SPARES_CONFIG)
 
 signoff: final views checks eco eco-checks spares spares-checks single single-checks \
 		$(ECO_DESIGN) $(SINGLE_DESIGN) fast-checks

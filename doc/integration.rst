@@ -154,10 +154,32 @@ section Speed grade at 1.1 GHz). For the parent, these change:
   keep 50 and 40 ns ("Interface of the jitter-separation trigger",
   section Speed grade at 1.1 GHz);
 * power and IR drop, in the table below;
-* the figures that rest on the grade's layout are not known yet: the
-  insertion delay and skew of each clock tree (TBD-FAST), the timing
-  model's clock tree paths and port arcs (TBD-FAST), and the scan chain
-  lengths with the time of a load of the longest chain (TBD-FAST).
+* the clock trees are the grade's own, from ``make fast-checks`` on layout
+  run GL1 without derates, counted from the pin with the port driver as in
+  section Clocks (ps):
+
+  ========= ======= ======= ======== ======= ======= ========
+  clock     SS min  SS max  SS skew  FF min  FF max  FF skew
+  ========= ======= ======= ======== ======= ======= ========
+  core_clk  146.0   190.3   44.3     88.3    116.9   28.6
+  lane_clk0 68.3    81.8    13.6     36.3    48.6    12.3
+  lane_clk1 61.6    67.4    5.8      33.5    39.3    5.9
+  lane_clk2 58.5    63.6    5.2      31.9    37.0    5.2
+  lane_clk3 59.0    64.7    5.7      32.0    38.0    6.1
+  ring_clk  67.1    72.9    5.8      39.0    42.7    3.7
+  ========= ======= ======= ======== ======= ======= ========
+
+  At the smallest input slew of its tables, the grade's timing model gives
+  core_clk's clock tree paths as 114.9 to 158.2 ps at SS and 75.2 to
+  103.6 ps at FF, and a lane clock's as at most 50.2 ps at SS. Its
+  clock-to-output arc of ``trig_valid`` starts at 267.6 ps at SS, where
+  release 1.0's starts at 275.4 ps;
+* the scan chains are the grade's own (the chain list that the flow writes
+  for GL1): chains 0 to 3 hold 75 flops each on the lane clocks, chain 4
+  87 on ring_clk, chains 5 to 14 386 each and chain 15 381 on core_clk,
+  4,628 in all. Chains 5 to 14 are of even length, so they deliver their
+  bits true, and the others inverted. A load of the longest chain takes
+  3.86 us at 100 MHz.
 
 These stay as in release 1.0:
 
@@ -185,16 +207,22 @@ and its activity from the workload run at the grade's clocks.
 ====================================== ================== ================
 figure                                 release 1.3        release 2.0
 ====================================== ================== ================
-power, mW                              74.34 (R8)         TBD-FAST
-IR drop VSS, %                         1.16 (S10)         TBD-FAST
-IR drop VDD, %                         at most 1.16 (S10) TBD-FAST
-parent's share of the 3% budget        1.84               TBD-FAST
+power, mW                              74.34 (R8)         81.90 (S11)
+IR drop VSS, %                         1.16 (S10)         1.28 (S11)
+IR drop VDD, %                         at most 1.16 (S10) 1.17 (S11)
+parent's share of the 3% budget        1.84               1.72
 ====================================== ================== ================
 
 The parent's share is 3% less the block's drop on its worse rail. Run S10
 records the worse rail alone, VSS, so release 1.3's VDD drop is given as a
-bound; releases 1.0 to 1.2 read 1.06% on VDD. These figures are
-estimates, for the reasons of section Estimates.
+bound; releases 1.0 to 1.2 read 1.06% on VDD. The grade's worst drop is
+8.93 mV on VSS at the lane buffer of lane 1, and 8.17 mV on VDD at that of
+lane 0 (sign-off run S11). So a parent that takes the grade keeps its own
+drop to the block's supply pins within 1.72%, where release 1.3 left it
+1.84%. The grid is release 1.0's, since its supply pins and M7 straps are
+part of the slot; holding the drop at 1.16% would take about a tenth less
+resistance from the supply pins to the lane buffers, which was not tried.
+These figures are estimates, for the reasons of section Estimates.
 
 Outline and notch
 -----------------

@@ -18,8 +18,10 @@ SYNTH_SDC := constraints/func.sdc
 synth: $(SYNTH_NETLIST)
 
 # Only release 1.0's make builds it: a variant's make names its own netlist
-# here and must never write into build/synth.
-ifeq ($(FLOW_VARIANT),base)
+# here and must never write into build/synth. FLOW_VARIANT is set on a
+# variant make's command line, and is still unset for release 1.0's when
+# this file is read.
+ifeq ($(or $(FLOW_VARIANT),base),base)
 $(SYNTH_NETLIST): tools/synth.tcl design.json $(DESIGN_FILES) $(SYNTH_SDC)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_NETLIST)

@@ -28,6 +28,21 @@ target              script or bench                 input                       
 Release 1.2 adds an eighth, the spare check ``scripts/check_spares.py``,
 which holds the spare cells to their plan (section Checks of release 1.2).
 
+Release 2.0 adds two. ``scripts/compare_pins.py`` (``make compare-pins``,
+also in ``make signoff``) compares the 1.1 GHz grade's abstract with
+release 1.0's: the macro's name and SIZE, and each pin's direction, use and
+shapes (layer and rectangle); obstructions may differ. It fails on any
+difference, on a file with no macro, SIZE or pin, and on a line inside a
+pin that it does not know, and was seen to fail on a copy of
+``views/jst.lef`` with core_clk's pin moved. ``scripts/speed/grade_compare.py``
+(``make fast-study``) sets the grade's slack beside the speed study's
+prediction for each class that the study finds failing (the grade's record,
+``runs/fast-1.rst``); it fails where the two sessions' core periods differ
+from the one given or where an endpoint of the study is not timed in the
+grade. ``scripts/slvt_share.py --by-unit`` also gives the share of each
+unit. The seven checks of ``make checks`` run on the grade's final layout
+as ``make fast-checks``, with the grade's constraints.
+
 ``make checks-placed`` runs the first five on the placed design, with
 parasitics estimated from the placement. ``make checks`` runs them on the
 final layout with its SPEF and ``REQUIRE_TREE=1``, and then the two checks

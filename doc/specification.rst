@@ -14,7 +14,7 @@ it.
 The block is one flat level, ``jst`` (top module ``jst``), in ASAP7 at
 1.0 GHz at SS 0.63 V 100 C. Everything seen at the ports and the ring
 registers, and the arithmetic of every stage, is in the interface note
-(doc/interface.rst). This document gives the structure behind it. The
+("Interface of the jitter-separation trigger"). This document gives the structure behind it. The
 linearization follows "Methods of precise determining the transfer
 function of picosecond time-to-digital converters", sections 3 and 4
 (number summation and code-density calibration) and section 5 (new code

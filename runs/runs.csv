@@ -27,3 +27,5 @@ SP1,2026-12-24,final (spare cells on E4),22.7,0,13.9,0,0,7256,34765
 SE1,2026-12-24,final (single-shot in the metal of SP1),22.7,0,13.9,0,0,7256,34765
 ST1,2026-12-24,timing study of SE1 at 909.1 ps (5% OCV),-66.2,-6863.9,13.9,,,,
 ST2,2026-12-24,timing study of SE1 at 833.3 ps (5% OCV),-139.0,-50127.5,13.9,,,,
+GL1,2026-12-25,final (1.1 GHz grade of release 1.3's function at 909 ps),24.8,0,13.1,0,0,7194,34321
+ST3,2026-12-25,timing study of SE1 at 909.0 ps (5% OCV; GL1 in the same session +24.8),-66.3,-6891.3,,,,,

@@ -14,6 +14,21 @@ jst,setup_slack_ns,0.02933
 jst,synth_cells,29841
 jst,timed_endpoints,20330
 jst,wire_length_um,174799
+jst_fast,bench_edges_per_cycle,1
+jst_fast,bench_trigger_latency_cycles,10
+jst_fast,cell_area_um2,4886.09
+jst_fast,core_area_um2,15256.5
+jst_fast,die_area_um2,16803.2
+jst_fast,excepted_endpoints,1076
+jst_fast,exceptions,9
+jst_fast,hold_slack_ns,0.013664
+jst_fast,max_delays_ns,0.8
+jst_fast,period_ns,0.909
+jst_fast,power_mw,81.9002
+jst_fast,setup_slack_ns,0.030221
+jst_fast,synth_cells,29922
+jst_fast,timed_endpoints,20470
+jst_fast,wire_length_um,176565
 jst_holdoff,bench_edges_per_cycle,1
 jst_holdoff,bench_trigger_latency_cycles,10
 jst_holdoff,cell_area_um2,4861.38

@@ -209,13 +209,13 @@ figure                                 release 1.3        release 2.0
 ====================================== ================== ================
 power, mW                              74.34 (R8)         81.90 (S11)
 IR drop VSS, %                         1.16 (S10)         1.28 (S11)
-IR drop VDD, %                         at most 1.16 (S10) 1.17 (S11)
+IR drop VDD, %                         1.06 (R9)          1.17 (S11, R9)
 parent's share of the 3% budget        1.84               1.72
 ====================================== ================== ================
 
-The parent's share is 3% less the block's drop on its worse rail. Run S10
-records the worse rail alone, VSS, so release 1.3's VDD drop is given as a
-bound; releases 1.0 to 1.2 read 1.06% on VDD. The grade's worst drop is
+The parent's share is 3% less the block's drop on its worse rail. Release
+1.3's VDD drop is that of release run R9, which also read 1.16% on VSS;
+releases 1.0 to 1.2 read the same. The grade's worst drop is
 8.93 mV on VSS at the lane buffer of lane 1, and 8.17 mV on VDD at that of
 lane 0 (sign-off run S11). So a parent that takes the grade keeps its own
 drop to the block's supply pins within 1.72%, where release 1.3 left it

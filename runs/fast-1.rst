@@ -253,7 +253,7 @@ internal                52.04 mW     47.12 mW
 switching               5.39 mW      4.87 mW
 leakage                 1.37 mW      1.34 mW
 IR drop, VSS            1.28%        1.16% (S10)
-IR drop, VDD            1.17%        at most 1.16%
+IR drop, VDD            1.17%        1.06% (R9)
 ======================= ============ ==================
 
 Release 1.3's groups come from the power check of the run that renewed

@@ -77,7 +77,8 @@ Merge
 
 Each lane word is written into that lane's 32-word elastic buffer with a
 6-bit write sequence tag, which counts the words that arrive on the lane
-(written or not). A word that arrives when the buffer is full is not
+(written or not). A word sampled at lane edge n is written into the buffer
+at lane edge n + 1. A word that arrives when the buffer is full is not
 written.
 
 The reader in the core domain works in rounds of four core cycles. In a
@@ -107,7 +108,9 @@ Alignment
   four markers and sets the timeout bit in the same way. If the limit is
   not reached, the ingress is aligned. The marker round raises
   ``rec_marker`` and, when it aligns, the alignment pulse, both in the
-  cycle of lane 3's marker.
+  cycle of lane 3's marker. The marker round that aligns ends 28 to 30
+  core cycles after the fourth lane's marker is sampled at its pins, when
+  that marker reaches an empty buffer.
 
 Drift
   In the round after the marker round the reader deals with the idle
@@ -118,7 +121,8 @@ Drift
   round after the marker round. Below 4 it leaves one empty round before
   the idle round. Otherwise it takes the idles in one round. The
   decision is the same for all lanes. The status counters ``drops`` and
-  ``repeats`` count these.
+  ``repeats`` count the decision of every aligned marker round, also when
+  the idle round then fails a check.
 
 Checks
   Once aligned, the reader expects every lane's marker at word 0 of each
@@ -341,7 +345,10 @@ Calibration
 -----------
 
 A calibration starts when ``cal_start`` is written while no calibration
-runs (it is ignored while one runs). It clears ``tables_valid``, so no
+runs (it is ignored while one runs). A calibration runs, and ``cal_busy``
+reads 1, from the ``cal_start`` write until ``tables_valid`` is set. A
+``cal_start`` after that starts a new calibration. The write clears
+``tables_valid``, so no
 record is processed from the one that enters the merged record register
 in that cycle on, and it clears the decalibration counters, which stay at
 0 until tracking resumes. Records already past E0 finish and may still
@@ -365,7 +372,9 @@ a step below waits for one, including the round that aligns.
    record after the next aligned marker round.
 
 If the ingress loses alignment during the histogram, counting goes on
-with the records merged after it realigns.
+with the records merged after it realigns. The alternation runs over
+every edge record merged during the histogram, so it carries on across a
+loss of alignment.
 
 After core reset ``tables_valid`` is 0, because the tables may hold
 counts or random contents, so nothing is processed and nothing triggers
@@ -381,6 +390,8 @@ shifts, ``chain = {ring_data_in, chain[39:1]}``. So the stop passes on its
 old contents first, LSB first, and a frame of 40 bits leaves the new
 command in the chain. A frame counts only if the stop saw
 ``ring_frame_in`` low after its reset ended and before the frame began.
+A frame that does not count still shifts through the chain, and only its
+command is dropped.
 
 A frame ends at the first edge where ``ring_frame_in`` is 0 after a 1.
 The chain then holds a command:
@@ -406,7 +417,9 @@ sets the ring stop's sticky ``overrun`` bit, which is carried out in bit
 39 of the next read response and then cleared. A handshake takes at most
 12 ring_clk cycles, so frames that end at least 16 ring_clk cycles apart
 never meet. A frame ends at most every 40 cycles when frames are full
-length, so the ring runs at its full rate.
+length. A read's response loads only if ``ring_frame_in`` stays low until
+its handshake ends, at most 12 ring_clk cycles after the read's frame.
+Writes alone run at the full rate.
 
 Registers
 ---------
@@ -458,9 +471,11 @@ withdraws a request that is still high, overrun is set; a core reset after
 a handshake has finished sets nothing.
 
 A configuration write takes effect within two core cycles after the
-core's synchronizer shows the load request. The record at which a change to a datapath field takes
-effect is not defined, so a field is changed between bursts of traffic,
-or the events around the change are not compared.
+core's synchronizer shows the load request. A record merged more than one
+ring period (10 core cycles at 1.0 GHz) before the ring_clk edge that ends
+a write's frame takes the old value of every field, and one merged more
+than one ring period after it the new value. A record in between may take
+either, even for two uses of one field.
 
 Resets
 ------
@@ -484,10 +499,10 @@ core_rst_n   50 ns      Configuration to its defaults, without a load, and
 lane_rst_nN  20 ns      Lane N's buffer is emptied on both sides and its tag
                         restarts at 0. The ingress records a lane-reset error
                         and realigns at the next markers after the release.
-ring_rst_n   40 ns      The chain, the overrun bit and the ring side of both
-                        handshakes return to idle. The core's configuration
-                        is kept. A load already requested either completes
-                        with the frame's data or does not happen.
+ring_rst_n   40 ns      The chain clears to 0. The overrun bit and the ring side
+                        of both handshakes return to idle. The core's
+                        configuration is kept. A load already requested either
+                        completes with the frame's data or does not happen.
 ============ ========== ========================================================
 
 The minimum covers every synchronizer that the reset must reach: core

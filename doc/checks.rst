@@ -67,17 +67,22 @@ spread across its bits.
   another clock domain whose name holds ``gray`` is a launch flop. The first
   stages of one synchronizer form a bus.
 * A bit's delay runs from the launch flop's clock pin to the first stage's
-  D pin. The clock pin's time in the path report holds the launch edge and
-  the clock latency, and it is taken off, so the figure is the data path
-  alone.
-* The functional constraints are read, so their 5% derates apply. The late
-  delay of the worst bit is held to 800 ps. The spread is the latest late
-  arrival less the earliest early arrival across the bus.
+  D pin, without clock latency, and the late delay of the worst bit is held
+  to 800 ps.
+* A bit's arrival at the D pin keeps the launch edge and the launch clock's
+  latency and is counted from the capture clock's arrival at its own first
+  stage. The spread is the latest late arrival (late launch clock, early
+  capture clock) less the earliest early arrival, held to 150 ps, so the
+  skew between the bus's launch flops and between its first stages counts.
+* The data path keeps the functional constraints' 5% derates. The clock
+  network is not derated, because the flops of a bus share most of their
+  tree, and a derate there would read as spread.
 * The check fails on a miss, on a bus with fewer than six bits, and when
   other than eight buses are found.
 
-Before the clock tree the clocks are ideal, and the report says so. Once a
-clock's port drives only buffers and inverters, that clock is propagated.
+Before the clock tree the clocks are ideal and arrive at their edges, and
+the report says so. Once a clock's port drives only buffers and inverters,
+that clock is propagated.
 
 Clock report
 ------------

@@ -20,6 +20,11 @@ read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
+# The clock network is timed without derates. The flops of one bus share most
+# of their tree, and a derate on that shared part would read as spread.
+set_timing_derate -clock -early -cell_delay -net_delay 1.0
+set_timing_derate -clock -late -cell_delay -net_delay 1.0
+
 # CLOCKS
 # A clock whose port drives only buffers and inverters has a tree, and is
 # propagated. Before the tree the clocks stay ideal.
@@ -106,6 +111,19 @@ proc data_delay { clock_pin data_pin min_max } {
   return [expr { $arrival - $launch }]
 }
 
+# An ideal clock arrives at its edge, 0. The pin's arrival is read only on a
+# built tree, because on an ideal clock net it was seen to hold data arrivals.
+proc clock_arrival { clock_pin clock min_max } {
+  if { $clock ni $::trees } {
+    return 0.0
+  }
+  set time [get_property $clock_pin arrival_${min_max}_rise]
+  if { ![string is double -strict $time] || abs($time) > 1e6 } {
+    error "no clock arrives at [get_full_name $clock_pin]"
+  }
+  return $time
+}
+
 # REPORT
 report "Gray-bus report, corner $corner ($flavour), parasitics $parasitics"
 if { [llength $trees] > 0 } {
@@ -113,42 +131,61 @@ if { [llength $trees] > 0 } {
 } else {
   report "No clock tree yet: every clock is ideal."
 }
-report [format "%-40s %-22s %4s %9s %9s %9s  %s" bus clocks bits "late ps" "early ps" "spread ps" result]
+report "Delay: late data path from launch clock pin to first-stage D pin, without clock latency, held to [expr { int($delay_limit) }] ps."
+report "Arrival: at each first-stage D pin, launch clock edge and latency plus data path, less the capture clock's arrival at that stage, both edges at 0."
+report "Spread: latest late arrival (late launch clock and data, early capture clock) less earliest early arrival, held to [expr { int($spread_limit) }] ps. Clock networks are not derated."
+report [format "%-40s %-22s %4s %9s %10s %11s %9s  %s" bus clocks bits "delay ps" "latest ps" "earliest ps" "spread ps" result]
 dict for {synchronizer bits} $buses {
+  set slowest ""
   set latest ""
   set earliest ""
-  set worst_bit ""
   foreach bit $bits {
     lassign $bit launch first launch_clock capture_clock
-    set clock_pin [get_pins -of_objects $launch -filter "lib_pin_name==CLK"]
+    set launch_pin [get_pins -of_objects $launch -filter "lib_pin_name==CLK"]
+    set capture_pin [get_pins -of_objects $first -filter "lib_pin_name==CLK"]
     set data_pin [get_pins -of_objects $first -filter "lib_pin_name==D"]
-    set late [data_delay $clock_pin $data_pin max]
-    set early [data_delay $clock_pin $data_pin min]
-    puts [format "  bit %s late %.1f early %.1f" [get_full_name $first] $late $early]
-    if { $latest eq "" || $late > $latest } {
-      set latest $late
-      set worst_bit [get_full_name $first]
+    set late [data_delay $launch_pin $data_pin max]
+    set early [data_delay $launch_pin $data_pin min]
+
+    # The late arrival takes the late launch clock and the early capture
+    # clock, and the early arrival the reverse.
+    set late_arrival [expr { [clock_arrival $launch_pin $launch_clock max] + $late
+                             - [clock_arrival $capture_pin $capture_clock min] }]
+    set early_arrival [expr { [clock_arrival $launch_pin $launch_clock min] + $early
+                              - [clock_arrival $capture_pin $capture_clock max] }]
+    puts [format "  bit %s delay late %.1f early %.1f arrival late %.1f early %.1f" \
+            [get_full_name $first] $late $early $late_arrival $early_arrival]
+
+    if { $slowest eq "" || $late > $slowest } {
+      set slowest $late
+      set slowest_bit [get_full_name $first]
     }
-    if { $earliest eq "" || $early < $earliest } {
-      set earliest $early
+    if { $latest eq "" || $late_arrival > $latest } {
+      set latest $late_arrival
+      set latest_bit [get_full_name $first]
+    }
+    if { $earliest eq "" || $early_arrival < $earliest } {
+      set earliest $early_arrival
+      set earliest_bit [get_full_name $first]
     }
   }
 
-  # The spread is the latest late arrival less the earliest early arrival
+  # Limits of this bus
   set spread [expr { $latest - $earliest }]
   set misses {}
   if { [llength $bits] < $minimum_bits } {
     lappend misses "$synchronizer: [llength $bits] bits found, fewer than $minimum_bits"
   }
-  if { $latest > $delay_limit } {
+  if { $slowest > $delay_limit } {
     lappend misses [format "%s: %s arrives %.0f ps after launch, over %.0f ps" \
-                      $synchronizer $worst_bit $latest $delay_limit]
+                      $synchronizer $slowest_bit $slowest $delay_limit]
   }
   if { $spread > $spread_limit } {
-    lappend misses [format "%s: arrivals spread over %.0f ps, over %.0f ps" $synchronizer $spread $spread_limit]
+    lappend misses [format "%s: arrivals spread over %.0f ps, over %.0f ps (latest at %s, earliest at %s)" \
+                      $synchronizer $spread $spread_limit $latest_bit $earliest_bit]
   }
-  report [format "%-40s %-22s %4d %9.1f %9.1f %9.1f  %s" $synchronizer "$launch_clock -> $capture_clock" \
-            [llength $bits] $latest $earliest $spread [expr { [llength $misses] > 0 ? "FAIL" : "pass" }]]
+  report [format "%-40s %-22s %4d %9.1f %10.1f %11.1f %9.1f  %s" $synchronizer "$launch_clock -> $capture_clock" \
+            [llength $bits] $slowest $latest $earliest $spread [expr { [llength $misses] > 0 ? "FAIL" : "pass" }]]
   foreach miss $misses {
     fail $miss
   }

@@ -1,14 +1,28 @@
 # NOTCH FACES
-# The notch's routing blockages end exactly on the faces where the lane pins
-# start, and the router counts each pin against the blockage it touches. For
-# routing, each blockage is pulled back from the faces by two of its layer's
-# pitches, which clears the 72 nm that wide metal needs on M4. The final DEF
-# carries no routing blockages.
+# The router counts a lane pin against the notch blockage that it touches,
+# which it takes for wide metal. Only a face's pin layer is pulled back, and
+# only by the spacing that its rules ask between a pin and the blockage (18 nm
+# on M3, 72 nm on M4). No shape of that layer fits in so narrow a strip, and
+# the notch stays empty, as the abstract tells the parent.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set notch_x [expr { [$die xMax] / 2 }]
 set notch_y [expr { [$die yMax] / 2 }]
-set moved 0
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set north_layers {}
+set east_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$box yMin] == $notch_y && [$box xMax] <= $notch_x } {
+        lappend north_layers [[$box getTechLayer] getName]
+      } elseif { [$box xMin] == $notch_x && [$box yMax] <= $notch_y } {
+        lappend east_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [$box getTechLayer]
@@ -16,13 +30,18 @@ foreach obstruction [$block getObstructions] {
        || [$box xMax] != $notch_x || [$box yMax] != $notch_y } {
     continue
   }
-  set gap [expr { 2 * [$layer getPitch] }]
+  set name [$layer getName]
+  set gap [$layer getSpacing [expr { min([$box dx], [$box dy]) }] [$layer getWidth]]
+  set x_max [expr { $name in $east_layers ? $notch_x - $gap : $notch_x }]
+  set y_max [expr { $name in $north_layers ? $notch_y - $gap : $notch_y }]
+  if { $x_max == $notch_x && $y_max == $notch_y } {
+    continue
+  }
   odb::dbObstruction_destroy $obstruction
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
-    [expr { $notch_x - $gap }] [expr { $notch_y - $gap }]
-  incr moved
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $x_max $y_max
+  puts [format "Notch: %s blockage ends %.3f um short of the east face, %.3f um of the north face" \
+    $name [expr { ($notch_x - $x_max) / $dbu }] [expr { ($notch_y - $y_max) / $dbu }]]
 }
-puts "Notch: $moved routing blockages pulled back from the faces"
 
 # MACRO PIN EDGES
 # The macros' signal pins are 24 nm squares on M4 at the pin edge, 24 nm from

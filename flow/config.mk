@@ -32,6 +32,10 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export OUTLINE_UTILIZATION = 0.53
 export OUTLINE_UTILIZATION_TOLERANCE = 0.01
 export OUTLINE_ASPECT = 1.5
+
+# The outline froze with the RTL at the height that 53% gave release 1.0's
+# netlist (W 158.76 um, H 105.84 um), and later netlists keep it.
+export OUTLINE_HEIGHT = 105.84
 export OUTLINE_MARGIN = 1.08
 
 # SCAN SWAP AND MACROS

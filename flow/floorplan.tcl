@@ -49,6 +49,15 @@ for { set multiple 1 } { $multiple <= 100 } { incr multiple } {
 set l_shape_area [expr { ($cell_area + $macro_area) / $utilization }]
 set height [expr { round(sqrt($l_shape_area / (0.75 * $aspect)) / $step) * $step }]
 
+# A frozen outline takes its height from the settings. A netlist a few cells
+# larger would otherwise round to the next step.
+if { [info exists ::env(OUTLINE_HEIGHT)] } {
+  set height $::env(OUTLINE_HEIGHT)
+  if { abs($height / $step - round($height / $step)) > 1e-6 } {
+    error "OUTLINE_HEIGHT $height um is not a multiple of $step um"
+  }
+}
+
 # The north-west quadrant must hold a pattern bank above a lane buffer. A
 # smaller netlist would leave no room for lanes 0 and 1, so the outline
 # keeps this height and the utilization check reports the shortfall.

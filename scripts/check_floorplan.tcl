@@ -55,6 +55,9 @@ if { abs($utilization - $target) > $tolerance } {
 if { abs([$die dx] - [dict get $settings OUTLINE_ASPECT] * [$die dy]) > [$die dy] / 1000 } {
   fail "the die is [$die dx] by [$die dy], not [dict get $settings OUTLINE_ASPECT]:1"
 }
+if { abs([$die dy] - [dict get $settings OUTLINE_HEIGHT] * $dbu) > 0.5 } {
+  fail "the die is [expr { [$die dy] / double($dbu) }] um high, not the frozen [dict get $settings OUTLINE_HEIGHT] um"
+}
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # PLACED DESIGN

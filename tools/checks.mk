@@ -22,12 +22,13 @@ REQUIRE_TREE ?= 0
 
 CHECK_SESSION = openroad -exit -no_splash -no_init
 
-.PHONY: checks checks-placed gray-bus clock-report slvt-share xcheck scan-shift sdc-check liberty-compare
+.PHONY: checks checks-placed gray-bus clock-report slvt-share xcheck scan-shift sdc-check liberty-compare notch-clear
 
 # Every check runs, and the summary line counts them. The checks of the
-# hand-off views run on the final layout only.
+# hand-off views, and of the notch that the abstract leaves free, run on the
+# final layout only.
 CHECK_STEPS := gray-bus clock-report slvt-share xcheck scan-shift
-VIEW_CHECK_STEPS := sdc-check liberty-compare
+VIEW_CHECK_STEPS := sdc-check liberty-compare notch-clear
 
 checks-placed:
 	@passed=0; failed=0; \
@@ -128,6 +129,20 @@ liberty-compare: $(VIEWS) | $(CHECKS_DIR)
 	python3 scripts/liberty_compare.py --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --report $(CHECKS_DIR)/liberty_compare.txt \
 		$(foreach corner,$(LIBERTY_CORNERS),--liberty $(corner)=$(LIBERTY_VIEWS)/$(TOP)_$(corner).lib \
 		--timing $(corner)=$(CHECKS_DIR)/port_timing_$(corner).txt)
+
+# EMPTY NOTCH
+# No wire, via, special wire, pin, fill or instance of CHECK_DEF may cover any
+# area of the notch, which the abstract leaves free for the PHY. A session
+# that stops before its last line fails.
+notch-clear: | $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/notch_clear.txt; \
+	status=0; \
+	DEF_FILE=$(CHECK_DEF) REPORT_FILE=$(CHECKS_DIR)/notch_clear.txt \
+		$(CHECK_SESSION) scripts/check_notch_clear.tcl > $(CHECKS_DIR)/notch_clear.log 2>&1 || status=1; \
+	if [ -s $(CHECKS_DIR)/notch_clear.txt ]; then cat $(CHECKS_DIR)/notch_clear.txt; \
+	else echo "FAIL $@ did not run, see $(CHECKS_DIR)/notch_clear.log"; status=1; fi; \
+	grep -q '^Notch check passed' $(CHECKS_DIR)/notch_clear.txt 2>/dev/null || status=1; \
+	exit $$status
 
 # SLVT SHARE
 slvt-share: | $(CHECKS_DIR)

@@ -62,10 +62,11 @@ place: $(PLACED_DEF) $(PLACED_NETLIST)
 picture: $(PLACED_PICTURE) $(ROUTED_PICTURE)
 
 # The flow's stages build the base variant and the speed grade's variant
-# fast, which has settings of its own (FLOW_CONFIG_FILE, FLOW_VARIANT_INPUTS).
+# fast and the realignment revision's realign and fast_realign, which have
+# settings of their own (FLOW_CONFIG_FILE, FLOW_VARIANT_INPUTS).
 # Another variant, such as an ECO, comes from rules of its own, and here its
 # stage files are only read, never built.
-ifneq ($(filter base fast,$(FLOW_VARIANT)),)
+ifneq ($(filter base fast realign fast_realign,$(FLOW_VARIANT)),)
 
 # The netlist and constraints go in as the flow's synthesis results, so its
 # own synthesis never runs.

@@ -1,8 +1,9 @@
 # GLOBAL-ROUTE OVERFLOW
 # The router's last pass and every incremental pass after repair write a
-# congestion report (the numbered ones are snapshots of its earlier passes) of the gcell edges still over capacity, and none where
-# nothing is left. The flow stops on any overflow, since detailed routing
-# starts only from none.
+# congestion report of the gcell edges still over capacity, and none where
+# nothing is left. The numbered reports are snapshots of its earlier passes.
+# The flow stops on any overflow, since detailed routing starts only from
+# none.
 set edges 0
 set reports 0
 foreach report [lsort [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]] {

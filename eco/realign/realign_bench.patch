@@ -1,0 +1,172 @@
+diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
+index e19d209..8f9a111 100644
+--- a/tb/jst_tb.sv
++++ b/tb/jst_tb.sv
+@@ -508,6 +508,7 @@ module jst_tb;
+   longint slowest_word = -1;
+   longint marker_edge[256];     // absolute core edge at which the last lane sent a frame's marker
+   fault_t faults[$];
++  longint lane_sent_edge[4][64];  // absolute core edge at which each lane sent its latest words
+ 
+   function automatic void generate_word(longint word_index);
+     int frame;
+@@ -583,6 +584,7 @@ module jst_tb;
+       while (lane_skip[lane] > 0) begin
+         if (lane_word[lane] >= 0) begin
+           void'(stream_word(lane, lane_word[lane]));
++          lane_sent_edge[lane][lane_word[lane] % 64] = absolute_edge;
+           note_sent(lane_word[lane]);
+         end
+         lane_word[lane]++;
+@@ -593,6 +595,7 @@ module jst_tb;
+         foreach (faults[i])
+           if (faults[i].lane == lane && faults[i].word_index == lane_word[lane]) word = faults[i].word;
+         word = with_unused_bits(word, lane, lane_word[lane]);
++        lane_sent_edge[lane][lane_word[lane] % 64] = absolute_edge;
+         note_sent(lane_word[lane]);
+       end
+     end
+@@ -708,6 +711,12 @@ module jst_tb;
+   longint throughput_first_edge = -1;
+   longint throughput_last_edge = -1;
+ 
++  // Late errors
++  int counted_frame = -1;
++  int counted_strobes = 0;
++  bit watch_fill = 0;
++  int fill_most[4] = '{0, 0, 0, 0};             // most words a lane had sent behind a record when it merged
++
+   function automatic void fail(string message);
+     errors++;
+     if (errors <= 20) $display("ERROR at %0.1f ns: %s", $realtime, message);
+@@ -755,6 +764,18 @@ module jst_tb;
+     end
+   endfunction
+ 
++  // Words that a record's lane had sent after it by the edge that merged it,
++  // which is the fill of that lane's buffer as the writer sees it
++  function automatic void note_fill(item_t item, longint merge_absolute);
++    int lane;
++    int fill;
++    lane = item.index % 4;
++    fill = 0;
++    for (longint w = item.word_index + 1; w <= lane_word[lane] && w < item.word_index + 64; w++)
++      if (lane_sent_edge[lane][w % 64] < merge_absolute) fill++;
++    if (fill > fill_most[lane]) fill_most[lane] = fill;
++  endfunction
++
+   function automatic int residual_bin(int r_pj);
+     int magnitude;
+     magnitude = r_pj < 0 ? -r_pj : r_pj;
+@@ -1062,6 +1083,8 @@ module jst_tb;
+       fail("calibration ends too close to a marker for the bench to place the restart");
+     if (have_event && chosen.trigger && (match_stay || match_moved)) begin
+       give_strobe(chosen, merge);
++      if (item.frame == counted_frame) counted_strobes++;
++      if (watch_fill) note_fill(item, merge + edge_zero);
+       if (last_valid && item.frame == last_frame + 1) begin
+         gap = merge - last_merge - (longint'(FRAME_RECORDS) - last_index + item.index);
+         if (gap == 4) drops_seen++;
+@@ -1633,6 +1656,90 @@ module jst_tb;
+     drain();
+   endtask
+ 
++  // LATE ERRORS
++  // Enough errors in a row for a fill that grows by three words at each
++  // realignment to reach the fill limit at either skew
++  localparam int LATE_ERRORS_SKEWED = 5;
++  localparam int LATE_ERRORS_LEVEL = 8;
++
++  // An idle or reserved word in place of one of the last three records of a
++  // lane's frame leaves the next markers already waiting in the buffers. Each
++  // realignment must take them while the leading lane's fill is still below
++  // the limit, however many such errors follow at +200 ppm, so that the next
++  // frame merges in full and the timeout bit stays 0. The errors come in
++  // every other frame, and the frame between is counted.
++  task automatic late_errors(prng random, int count);
++    int frame;
++    int lane;
++    int position;
++    int realigns;
++    bit [31:0] value;
++    fault_t fault;
++    fill_most = '{0, 0, 0, 0};
++    watch_fill = 1;
++    for (int i = 0; i < count; i++) begin
++      next_position(2000);
++      frame = frame_now();
++      lane = random.below(4);
++      position = FRAME_WORDS - 3 + random.below(3);
++      fault.lane = lane;
++      fault.word_index = longint'(frame) * FRAME_WORDS + position;
++      fault.word = random.below(2) == 0 ? idle_word() : {2'(TYPE_RESERVED), 38'd0};
++      faults.push_back(fault);
++      realigns = realigns_seen;
++      counted_frame = frame + 1;
++      counted_strobes = 0;
++      allow_loss(fault.word_index, frame + 1);
++      wait_word(frame + 1, 800);
++      if (realigns_seen != realigns + 1)
++        fail($sformatf("no realignment after the error at word %0d of lane %0d", position, lane));
++      expect_errors(32'h1 << (4 + lane), 32'h3FFF & ~(32'h1 << (4 + lane)), value);
++      clear_errors();
++      wait_word(frame + 2, 300);
++      if (counted_strobes != FRAME_RECORDS)
++        fail($sformatf("frame %0d after the error at word %0d of lane %0d gave %0d strobes, expected %0d",
++                       frame + 1, position, lane, counted_strobes, FRAME_RECORDS));
++    end
++    watch_fill = 0;
++    $display("%0d late errors at lane skew %0d %0d %0d %0d: most words behind a record in lanes 0 to 3 %0d %0d %0d %0d",
++             count, skew[0], skew[1], skew[2], skew[3], fill_most[0], fill_most[1], fill_most[2], fill_most[3]);
++  endtask
++
++  // Lanes 1 to 3 are reset together and come out level with lane 0, which
++  // leads, so that the lanes carry no skew from then on
++  task automatic level_lanes();
++    int frame;
++    int realigns;
++    bit [31:0] own_bits;
++    bit [31:0] value;
++    next_position(1500);
++    frame = frame_now();
++    realigns = realigns_seen;
++    allow_loss(slowest_word - 64, frame + 1);
++    between_core_edges();
++    for (int lane = 1; lane < 4; lane++) begin
++      lane_rst_n[lane] = 0;
++      lane_skip[lane] = skew[lane] - skew[0];
++      skew[lane] = skew[0];
++    end
++    #(20.0 * period_ns);
++    for (int lane = 1; lane < 4; lane++) lane_rst_n[lane] = 1;
++    wait_word(frame + 1, 800);
++    if (realigns_seen != realigns + 1) fail("no realignment after the resets that level the lanes");
++    own_bits = (32'hE << 9) | (32'hE << 4) | 32'hE;
++    expect_errors(32'hE << 9, 32'h1FFF & ~own_bits, value);
++    clear_errors();
++  endtask
++
++  task automatic test_late_errors();
++    prng random;
++    random = new(longint'(seed) + 31);
++    late_errors(random, LATE_ERRORS_SKEWED);
++    level_lanes();
++    late_errors(random, LATE_ERRORS_LEVEL);
++    drain();
++  endtask
++
+   // LONG LANE RESET ENDING BEFORE A MARKER
+   // The lane is held in reset for 100 words and released 5 words before it
+   // sends its marker. Words that arrive during the reset are not written, so
+@@ -2950,7 +3057,10 @@ module jst_tb;
+   task automatic run_test();
+     case (test_name)
+       "workload": test_workload();
+-      "skew_fast": test_skew(200.0);
++      "skew_fast": begin
++        test_skew(200.0);
++        test_late_errors();
++      end
+       "skew_slow": test_skew(-200.0);
+       "resets_alone": test_resets_alone();
+       "resets_together": test_resets_together();

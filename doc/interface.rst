@@ -100,17 +100,29 @@ Alignment
     as defined under Drift).
 
   The waiting markers are then discarded, the timeout bit is set and the
-  search goes on. When all four hold their marker the reader waits four
-  more rounds, so that the smallest fill starts inside the window below,
-  and then takes the four markers in one round. The fill limit of 28
-  words also holds in the cycle in which the fourth marker reaches its
-  head and during the four rounds, and reaching it there discards the
-  four markers and sets the timeout bit in the same way. If the limit is
-  not reached, the ingress is aligned. The marker round raises
-  ``rec_marker`` and, when it aligns, the alignment pulse, both in the
-  cycle of lane 3's marker. The marker round that aligns ends 28 to 30
-  core cycles after the fourth lane's marker is sampled at its pins, when
-  that marker reaches an empty buffer.
+  search goes on. When all four hold their marker the reader settles for
+  one to four rounds and then takes the four markers in one round. The
+  settling ends with the first round at whose last cycle every lane's
+  fill (as defined under Drift) is at least 6 words, the middle of the
+  window below, and after four rounds at the latest, so that the smallest
+  fill starts inside the window. A marker that reaches an empty buffer
+  comes with a fill of one or two words and settles four rounds. Markers
+  that were already waiting behind other words, as after an error in the
+  last words of a frame, settle one round when every fill is at least 6,
+  so a realignment leaves the fill where the merge had it. Releases 1.0
+  to 2.0 settle four rounds in every case. The fill limit of 28 words
+  also holds in the cycle in which the fourth marker reaches its head and
+  during the settling, and reaching it there discards the four markers
+  and sets the timeout bit in the same way. If the limit is not reached,
+  the ingress is aligned. The marker round raises ``rec_marker`` and,
+  when it aligns, the alignment pulse, both in the cycle of lane 3's
+  marker.
+
+  When the fourth lane's marker reaches an empty buffer, the marker round
+  that aligns ends 28 to 30 core cycles after that marker is sampled at
+  its pins. When the markers were already waiting, it ends 9 core cycles
+  after the last of them reaches its head if the settling takes one
+  round, and 4 cycles later for each further round.
 
 Drift
   In the round after the marker round the reader deals with the idle
@@ -123,6 +135,13 @@ Drift
   decision is the same for all lanes. The status counters ``drops`` and
   ``repeats`` count the decision of every aligned marker round, also when
   the idle round then fails a check.
+
+  One drop or repeat a frame takes back the 0.82 words that 200 ppm adds
+  or removes in a frame, so the smallest fill stays within a word or two
+  of the window. A realignment after an error leaves it there, because
+  the settling ends after one round once every fill is at least 6
+  (Alignment), so this holds after any number of errors. The
+  specification derives the bound.
 
 Checks
   Once aligned, the reader expects every lane's marker at word 0 of each
@@ -599,7 +618,7 @@ reset seen, after the input changes             2 to 3 cycles of its domain core
                                                                             7.27 to 10.91 ns, ring 20 to
                                                                             30 ns
 marker wait, from the first marker at a head    56 core cycles (14 words)   50.90 ns
-settling before the marker round                16 core cycles              14.54 ns
+settling before the marker round                4 to 16 core cycles         3.64 to 14.54 ns
 table clear, rebuild, pattern bank clear        256, 512, 128 core cycles   232.70, 465.41, 116.35 ns
 =============================================== =========================== ============================
 

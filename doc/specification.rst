@@ -148,13 +148,21 @@ Lane buffer fill
     the writer's view of the read pointer lags by up to three, so the
     writer sees at most 29 - 2 + 3 = 30 words in the macro.
   * A good alignment must stay below the limit. Its highest fill comes
-    when an error hits the last word of a frame while the smallest fill is
-    at the top of its window. The leading lane then holds
-    8 + 1 + 1 + 12 = 22 words (window, drift, synchronizer and skew), and
-    the four settling rounds raise it to 26.
+    when an error hits the last words of a frame while the smallest fill
+    is at the top of its window. The leading lane then holds
+    8 + 1 + 1 + 12 = 22 words (window, drift, synchronizer and skew). The
+    next markers are already waiting, every fill is 6 or more, so the
+    settling ends after one round, which raises it to 23. A marker that
+    reaches an empty buffer settles four rounds from a fill of at most 2,
+    so the leading lane then holds at most 2 + 4 + 1 + 12 = 19.
+  * The bound holds for repeated errors. The search discards the words up
+    to the markers and the settling and marker rounds take about as long
+    as the merge would have taken for them, so the smallest fill after the
+    realignment is within a word of its value at the error, and the drift
+    correction (one word a frame against 0.82) returns it to its window.
 
-  Any limit from 27 to 30 meets these bounds, and 28 leaves two words on
-  each side. With the 14-word timeout alone, a fault at a marker round let
+  Any limit from 24 to 30 meets these bounds. The limit is 28, which
+  leaves five words above a good alignment and two below an overflow. With the 14-word timeout alone, a fault at a marker round let
   the waiting lanes reach 22 + 14 = 36 words.
 
 Histogram spacing
@@ -443,7 +451,10 @@ Lane skew
   the reader would discard the markers and never align. The limit and
   the rest of the function are locked with release 1.3's, so the grade
   cannot absorb 48 ns. The grade misses the requirements' 48 ns of lane
-  skew for this reason.
+  skew for this reason. Release 2.1's grade settles one round when the
+  markers were already waiting, which would leave that case at 25 words,
+  below the limit, but 14 words of skew have not been run, so its skew
+  budget for the PHY also stays 43.6 ns.
 
 Status
 ------
@@ -473,3 +484,15 @@ unit) and a few gates. The layout does not take the synthesis of the
 patched RTL, which draws every unit anew. ``eco/single/fix.toml`` writes
 the change as 13 spare cells on nets of release 1.2, and the
 equivalence check proves the mapped netlist against that synthesis.
+
+Release 2.1 mends the realignment after an error in the last words of a
+frame (the interface notes, section Merge, and section Memories, Lane
+buffer fill, above). Its RTL change is the patch
+``eco/realign/realign_rtl.patch`` on release 1.3's patched RTL, one more
+condition that ends the ingress's settling, and its bench change
+``eco/realign/realign_bench.patch`` on release 1.3's patched bench, a
+late-error phase in the ``skew_fast`` run. Synthesis of the patched RTL
+draws every unit anew, and the notch keep-out of the routing changed with
+it, so release 2.1 is synthesized once and laid out
+anew twice in release 1.0's outline and pins: at 1.0 GHz (level
+``jst_realign``) and in the 1.1 GHz grade (level ``jst_fast_realign``).

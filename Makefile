@@ -20,6 +20,7 @@ include tools/eco.mk
 include tools/single.mk
 include tools/speed.mk
 include tools/fast.mk
+include tools/realign.mk
 
 # COMMITTED VIEWS
 # The text views are kept under views/, and each whole sign-off run holds them
@@ -40,28 +41,26 @@ $(PIN_TABLE): $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 	mv $@.tmp $@
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts them. The bench of release
-# 1.3's changed RTL holds every run of release 1.1's, so it stands for it here;
-# make signoff still runs release 1.1's whole configuration. The steps run in
-# four lanes side by side: the two benches, the speed grades followed by the
-# 1.1 GHz grade's lock, design and bench checks, and the flow's steps in
-# order, since these share the placed layout, release 1.0's and then the
-# 1.1 GHz grade's. Each step's log goes to
-# build/ci and its tail is printed. The mutants check of release 1.3's changed
-# RTL is left out of CI to keep it within an hour: its bench compiles as one
-# large unit and took the longest of all steps; it runs in make single-bench
-# and in make signoff's whole run of that configuration.
+# Every step runs, and the summary line counts them. The steps run in three
+# lanes side by side: the bench of the realignment revision at 1.0 GHz, its
+# bench at the 1.1 GHz grade's clocks, and the flow's steps of both layouts in
+# order, since each pair shares a placed layout. Each step's log goes to
+# build/ci and its tail is printed. The mutants check of the revision is left
+# out of CI to keep it within an hour: its bench compiles as one large unit
+# and took the longest of all steps; it runs in make realign-bench and in
+# make signoff's whole run. The releases before the revision are built and
+# checked at the commits that the README names, not here.
 comma := ,
-CI_LANES := bench single-bench grade,fast-bench \
-	place,equivalence,early,check-floorplan,fast-place,fast-equivalence,fast-early,fast-check-floorplan
+CI_LANES := realign-bench fast-realign-bench \
+	realign-place,realign-equivalence,realign-early,realign-check-floorplan,fast-realign-place,fast-realign-equivalence,fast-realign-early,fast-realign-check-floorplan
 CI_STEPS := $(subst $(comma), ,$(CI_LANES))
 CI_DIR = $(BUILD)/ci
-CI_JOBS = SIGNOFF_JOBS=4 GRADE_JOBS=2 SINGLE_BENCH_CHECKS=lock,design,bench,coverage
+CI_JOBS = SIGNOFF_JOBS=4 realign_BENCH_CHECKS=lock,design,bench,coverage
 
 test:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory $(SINGLE_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(REALIGN_DESIGN) > $(CI_DIR)/sources.log 2>&1 \
 		|| { cat $(CI_DIR)/sources.log; echo "ci: patched sources failed"; exit 1; }
 	@for lane in $(CI_LANES); do \
 		( for step in $${lane//,/ }; do \
@@ -135,27 +134,18 @@ $(addprefix single-grade-,$(GRADE_SPEEDS)): single-grade-%: $(SINGLE_DESIGN)
 		--out $(BUILD)/signoff-single-grade-$*
 
 # FULL SIGN-OFF (outside CI)
-# From a clean checkout this rebuilds synthesis, the layout to GDS, the views
-# and the own checks of release 1.0, then the holdoff ECO of release 1.1 on
-# that layout, then the spare cells of release 1.2 on release 1.1's layout,
-# each with its views and checks, then the single-shot trigger of release 1.3
-# in the metal of release 1.2's layout, and runs the sign-off command on all
-# four, after comparing the four final DEFs with release run R6's. The layouts
-# take the patched RTL alone, so the design files of releases 1.1 and 1.3,
-# which name the patched bench too, are prerequisites of their own.
-# The 1.1 GHz grade of release 2.0 is a layout of its own, built after them,
-# with its views and own checks; its abstract is compared with release 1.0's.
-# SIGNOFF_FLAGS passes --record or --release to the runs. The five runs go
-# SIGNOFF_SIDE at a time, each on SIGNOFF_JOBS cores, the two with the
-# largest benches first; each run's log is build/<configuration>.signoff.log.
+# From a clean checkout this rebuilds the realignment revision's sources and
+# synthesis, its two layouts to GDS with their views and own checks, and runs
+# the sign-off command on both. Releases 1.0 to 2.0, with their ECOs, are
+# rebuilt and signed off at the commit that the README names.
+# SIGNOFF_FLAGS passes --record or --release to the runs. The two runs go
+# SIGNOFF_SIDE at a time, each on SIGNOFF_JOBS cores; each run's log is
+# build/<configuration>.signoff.log.
 SIGNOFF_SIDE ?= 2
-SIGNOFF_CONFIGS = $(SINGLE_CONFIG) $(FAST_CONFIG) $(CONFIG) $(ECO_CONFIG) $(SPARES_CONFIG)
+SIGNOFF_CONFIGS = $(realign_CONFIG) $(fast-realign_CONFIG)
 
-signoff: final views checks eco eco-checks spares spares-checks single single-checks \
-		$(ECO_DESIGN) $(SINGLE_DESIGN) fast-checks
+signoff: realign-checks fast-realign-checks $(REALIGN_DESIGN)
 	status=0; \
-	$(COMPARE_DEFS) || status=1; \
-	$(COMPARE_PINS) || status=1; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE) -I CONFIG \
 		sh -c 'signoff run CONFIG -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/$$(basename CONFIG .toml).signoff.log 2>&1; \
 			status=$$?; tail -n 40 $(BUILD)/$$(basename CONFIG .toml).signoff.log; exit $$status' || status=1; \

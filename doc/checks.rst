@@ -43,6 +43,13 @@ grade. ``scripts/slvt_share.py --by-unit`` also gives the share of each
 unit. The seven checks of ``make checks`` run on the grade's final layout
 as ``make fast-checks``, with the grade's constraints.
 
+Release 2.1 adds the notch check ``scripts/check_notch_clear.tcl``
+(``make notch-clear``, run by ``make checks`` with the checks of the views),
+section Notch check. Its two layouts run the checks of ``make checks`` as
+``make realign-checks`` and ``make fast-realign-checks``, each with its own
+constraints, followed by the floorplan check and the pin comparison with
+``views/jst.lef``.
+
 ``make checks-placed`` runs the first five on the placed design, with
 parasitics estimated from the placement. ``make checks`` runs them on the
 final layout with its SPEF and ``REQUIRE_TREE=1``, and then the two checks
@@ -83,6 +90,21 @@ spread across its bits.
 Before the clock tree the clocks are ideal and arrive at their edges, and
 the report says so. Once a clock's port drives only buffers and inverters,
 that clock is propagated.
+
+Notch check
+-----------
+
+The requirements put the PHY in the notch, the south-west quarter of the
+bounding box, and the abstract leaves it free. The check reads the final
+DEF with the kit's LEFs and decodes every routed segment, via and patch,
+every special wire and via, every pin and every instance, fill included.
+Any shape that covers area inside the notch (x < W/2, y < H/2) fails, with
+its layer, net and box. A shape that only touches a face passes, as the
+lane pins and the block's wires over them do. The check also fails on a
+missing, empty or cut-off DEF and on one with no routing or no special
+nets. It reads the DEF alone: the GDS adds the cells' own layers, which lie
+inside the cells' boxes, and two marker boxes (section Outline and notch
+of the integration notes).
 
 Clock report
 ------------
@@ -461,6 +483,15 @@ liberty-compare fast model of L13 with the falling setup values   5.7 ps optimis
                 of ``ring_frame_in`` lowered by 12 ps             fast setup, exit 1
 liberty-compare fast model of L13 given as the slow one           11 port groups optimistic by 4.1 to
                                                                   237.8 ps, exit 1
+notch-clear     final DEF of the grade (GL1) with a 72 nm M3 jog  ``FAIL M3 lane_data0[10]: wire
+                on ``lane_data0[10]`` from its pin into the notch (13.392 52.839) to (13.410 52.929) um
+                (``tests/faults/jog_into_notch.tcl``)             lies in the notch``, exit 1
+notch-clear     copies of that DEF with a via, a patch, a VDD     each named, exit 1; a wire that ends
+                special wire or a cell in the notch, and a wire   on the face passed
+                1 nm past the face
+notch-clear     empty and cut-off DEFs                            exit 1
+floorplan       the revision's floorplan at 160.38 by 106.92 um,  ``the die is 106.92 um high, not the
+                from a netlist 2.7 um² larger                     frozen 105.84 um``, exit 1
 =============== ================================================= ======================================
 
 Planted faults
@@ -494,6 +525,30 @@ gray_launch_far     the placement of the Gray launch flop         ``gray-bus``: 
                     the east end of the top row of the final DEF  374 ps at slow, 249 ps at typical and
                                                                   179 ps at fast
 =================== ============================================= ===========================================
+
+The configurations of release 2.1 list release 1.0's three RTL faults and
+their second catches as patches of the revision's sources, and four more:
+
+=========================== ============================================= ===========================================
+fault                       what it breaks                                caught by
+=========================== ============================================= ===========================================
+``settle_four_rounds``      the mended settling, which lasts four rounds  bench ``skew_fast``: "no realignment after
+                            again also when the markers were waiting      the error at word 4093 of lane 1"
+``gray_launch_far``         as above, on the revision's final layouts     ``gray-bus``: "wptr_synchronizer: arrivals
+                                                                          spread over"
+``gray_launch_clock_late``  150 ps of net delay to the clock pin of       ``gray-bus``: spread of
+                            ``lanes[1].lane_rx.wptr_gray[2]`` (a patch    ``ingress.lanes[1].wptr_synchronizer``
+                            of the constraints), no data wire moved       over 150 ps; on GL1 206, 184 and 173 ps
+                                                                          at slow, typical and fast
+``notch_jog``               a 72 nm M3 jog on ``lane_data0[10]`` into     ``notch-clear``: "M3 lane_data0[10]: wire
+                            the notch, written by                         (13.392 52.839) to (13.410 52.929) um lies
+                            ``tests/faults/jog_into_notch.tcl``           in the notch"
+=========================== ============================================= ===========================================
+
+The 1.0 GHz configuration also lists release 1.3's holdoff and single-shot
+faults, caught by the ``holdoff`` run. Sign-off runs S13 and S14 caught
+every fault (15 of 15 and 9 of 9). The old Gray-bus report passes
+``gray_launch_clock_late`` (44.6 ps on GL1), which is why it was mended.
 
 The configuration of release 1.1 lists one fault of the change,
 ``holdoff_short``, which loads the holdoff counter one cycle short in the

@@ -11,7 +11,9 @@ the five rows are faults of the specification and of the tests. DR-23 to
 DR-27 are the cases read through the plan of the single-shot trigger of
 release 1.3 before its RTL and bench were written. SG-1 to SG-6 are the
 cases read through the plan and the limits of the 1.1 GHz speed grade of
-release 2.0 before its synthesis and layout. Each row gives the
+release 2.0 before its synthesis and layout. RA-1 to RA-3 are faults
+found after release 2.0 in the ingress, in the routing of the notch and in
+the Gray-bus report, which release 2.1 mends. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -336,3 +338,46 @@ Bench runs are named by their ``+test`` argument.
        The closure record compares each class's slack with the study's
        prediction read again at 909.0 ps.
      - sign-off's SDC check of jst_fast; the closure record of the grade
+   * - RA-1
+     - With the lanes at +200 ppm and an error in word 4093, 4094 or 4095
+       of one lane every few frames, the next markers already wait in the
+       buffers when the search begins, and the four settling rounds raise
+       the fill by about three words at each realignment. The drift
+       correction takes back one word a frame against 0.82, so the leading
+       lane reaches the 28-word fill limit, the markers are discarded with
+       the timeout bit, and a whole frame is lost (at the fourth such error
+       with 12 words of skew, the seventh with none).
+     - high
+     - The settling ends with the first round in which every lane's fill
+       is at least 6 words, four rounds at the latest, so markers that were
+       already waiting settle one round. The specification derives 23
+       words for a good alignment and a bound that holds for repeated
+       errors.
+     - ``skew_fast``'s late-error phase (13 errors at 12 words of skew and
+       at none, every next frame counted in full) at both speeds; fault
+       ``settle_four_rounds``
+   * - RA-2
+     - The notch's routing blockages were pulled back two pitches from the
+       faces on every layer, room for one wire of the block along both
+       faces inside the notch, while the abstract obstructs the L alone. A
+       wire there would short or crowd the PHY or the parent's wires to
+       the lane pins, and neither DRC nor LVS of the block sees it.
+     - medium
+     - Only each face's pin layer is pulled back, by the spacing between a
+       pin and the blockage (18 nm on M3, 72 nm on M4), too narrow for a
+       shape. The notch check fails on any shape of the final layout in
+       the notch.
+     - the notch check in ``make checks`` of both layouts of release 2.1;
+       fault ``notch_jog``
+   * - RA-3
+     - The Gray-bus report took each bit's delay from its own launch
+       flop's clock pin, so the skew between a bus's launch flops and
+       between its first stages did not enter the spread. A bus whose
+       slowest wire sits on a late clock leaf would pass with more than
+       150 ps of arrival spread.
+     - low
+     - The spread is taken on arrival at each first stage with the launch
+       clock's latency, counted from the capture clock's arrival there;
+       the 800 ps delay stays without clocks.
+     - the Gray-bus report of both layouts of release 2.1; fault
+       ``gray_launch_clock_late``

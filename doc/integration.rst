@@ -224,6 +224,66 @@ part of the slot; holding the drop at 1.16% would take about a tenth less
 resistance from the supply pins to the lane buffers, which was not tried.
 These figures are estimates, for the reasons of section Estimates.
 
+Release 2.1
+-----------
+
+Release 2.1 mends the ingress's realignment after an error in the last
+words of a frame, keeps the router out of the notch and measures the Gray
+buses' spread with their clocks. It comes at 1.0 GHz (level
+``jst_realign``, layout RL1) and as the 1.1 GHz grade (level
+``jst_fast_realign``, layout RG1), each laid out anew for the place of
+releases 1.3 and 2.0 in the parent. For the parent, these change:
+
+* after an error in the last words of a frame the ingress settles one
+  round instead of four when the next markers were already waiting, so
+  repeated errors no longer lose a whole frame ("Interface of the
+  jitter-separation trigger", section Merge). Ports, registers and every
+  other rule are those of release 1.3;
+* no shape of the block lies in the notch (section Outline and notch);
+* the timing models, SDC and Gray-bus reports are the layouts' own, in
+  ``views/realign`` and ``views/fast_realign``;
+* the clock trees are the layouts' own, from ``make realign-checks`` and
+  ``make fast-realign-checks`` without derates (ps):
+
+  ========= ========= ======= ======= ======== ======= ======= ========
+  level     clock     SS min  SS max  SS skew  FF min  FF max  FF skew
+  ========= ========= ======= ======= ======== ======= ======= ========
+  1.0 GHz   core_clk  145.2   188.3   43.0     87.9    119.0   31.1
+  1.0 GHz   lane_clk0 67.5    80.4    13.0     36.1    47.9    11.8
+  1.0 GHz   ring_clk  62.5    67.6    5.1      36.4    39.6    3.2
+  1.1 GHz   core_clk  144.7   188.6   43.9     86.9    115.7   28.8
+  1.1 GHz   lane_clk0 71.1    88.1    17.0     37.7    52.6    14.8
+  1.1 GHz   ring_clk  66.7    73.0    6.2      39.1    42.7    3.5
+  ========= ========= ======= ======= ======== ======= ======= ========
+
+  The other lane clocks lie within these at both corners;
+* the scan chains are the layouts' own, with the lengths of release 2.0's
+  (75 flops on each lane clock, 87 on ring_clk, ten of 386 and one of 381
+  on core_clk, 4,628 in all);
+* power and IR drop, in the table below.
+
+These stay as in release 1.3 at 1.0 GHz and release 2.0 in the grade: the
+outline, the notch and every pin (each abstract has the SIZE and pins of
+``views/jst.lef``), the supply pins and M7 straps, the port and scan-port
+budgets, the clocks' periods and uncertainties and the lane skew budget
+(12 words, 48 ns at 1.0 GHz and 43.6 ns in the grade).
+
+The power and drop come from the whole sign-off runs S13 and S14, with
+the activity of the workload run at each level's clocks and the macros'
+figures of the limits (scaled by 1.1 in the grade, as for release 2.0).
+
+====================================== ================== ================
+figure                                 jst_realign (S13)  jst_fast_realign
+                                                          (S14)
+====================================== ================== ================
+power, mW                              74.43              81.99
+IR drop VSS, %                         1.16               1.28
+IR drop VDD, %                         1.06               1.17
+parent's share of the 3% budget        1.84               1.72
+====================================== ================== ================
+
+These figures are estimates, for the reasons of section Estimates.
+
 Outline and notch
 -----------------
 
@@ -244,6 +304,21 @@ M8 and M9 are not obstructed anywhere, so the parent may route and strap
 over the whole block on them. Nothing is obstructed in the notch. The M7
 obstruction also covers the block's own M7 supply straps, which the parent
 reaches only from M8 through V7.
+
+From release 2.1 the notch holds nothing of the block. No wire, via,
+special wire, pin, fill or cell of the final layout covers area with
+x < 79.38 um and y < 52.92 um, which the notch check of ``make checks``
+verifies on each final DEF. The block's shapes reach the notch only at the
+face lines y = 52.92 um and x = 79.38 um, where they are the lane pins and
+the block's own wires over them, on M3 at the north face and M4 at the
+east face, and none crosses a face line. The GDS also holds two boxes on
+layers that are no mask layers of the kit: the bounding box on 235/0 (the
+cell outline) and the notch on 31/0 (the marker of its placement
+blockage). The parent's stream-out may drop both. Releases 1.0 to 2.0 were
+routed with the notch's blockages two tracks short of the faces, which
+left room for a wire of the block along both faces inside the notch.
+Release 2.0's final layout was checked and holds none there; the layouts
+of releases 1.0 to 1.3 were not checked.
 
 Pins
 ----

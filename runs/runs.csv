@@ -29,3 +29,9 @@ ST1,2026-12-24,timing study of SE1 at 909.1 ps (5% OCV),-66.2,-6863.9,13.9,,,,
 ST2,2026-12-24,timing study of SE1 at 833.3 ps (5% OCV),-139.0,-50127.5,13.9,,,,
 GL1,2026-12-25,final (1.1 GHz grade of release 1.3's function at 909 ps),24.8,0,13.1,0,0,7194,34321
 ST3,2026-12-25,timing study of SE1 at 909.0 ps (5% OCV; GL1 in the same session +24.8),-66.3,-6891.3,,,,,
+RT1,2026-12-25,final (release 2.1 at 1.0 GHz; old notch keep-out; outline 160.38 by 106.92 um from the netlist),27.3,0,15.7,0,0,,
+RT2,2026-12-25,global route (release 2.1 at 1.1 GHz; old notch keep-out; outline 160.38 by 106.92 um); stopped on 1 overflowing edge,,,,1,,,
+RT3,2026-12-25,final (release 2.1 at 1.0 GHz; new notch keep-out; outline 160.38 by 106.92 um; pins moved),27.3,0,16.3,0,0,,
+RT4,2026-12-25,final (release 2.1 at 1.1 GHz; new notch keep-out; outline 160.38 by 106.92 um; pins moved),25.4,0,12.2,0,0,,
+RL1,2026-12-25,final (release 2.1 at 1.0 GHz; new notch keep-out; frozen outline),26.5,0,9.3,0,0,7197,34277
+RG1,2026-12-25,final (release 2.1 at 1.1 GHz; new notch keep-out; frozen outline),27.4,0,12.0,0,0,7215,34301

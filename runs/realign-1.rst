@@ -206,6 +206,18 @@ equivalence rests 507 of 15,013 compare points of the limit unit on
 placement was proved equal to the RTL in full (``make realign-equivalence``
 and ``make fast-realign-equivalence``, "EQUIVALENT (exit 0)").
 
+CI
+--
+
+A clean clone of commit 27d7d80, whose files equal release 2.1's but for
+the documents and records, ran ``env HOME= bash .ci/run`` and printed "10
+passed, 0 failed" after 3,617 s. It shared the machine with the last hour
+of runs S13 and S14 and the start of a release run, so the times are not
+those of CI alone. The longest lane, the 1.0 GHz bench with coverage, took
+3,615 s (bench 20 of 20, coverage passed); the grade's bench took 1,191 s;
+the flow lane took 97, 24, 171 and 23 s for the place, equivalence, early
+and floorplan steps at 1.0 GHz and 38, 19, 155 and 33 s in the grade.
+
 Not run: 14 words of lane skew (48 ns) in the grade, which the mended
 settling would leave at 25 words by the specification's derivation; the
 notch check on the layouts of releases 1.0 to 1.3; coverage, mutants and

@@ -490,6 +490,8 @@ notch-clear     copies of that DEF with a via, a patch, a VDD     each named, ex
                 special wire or a cell in the notch, and a wire   on the face passed
                 1 nm past the face
 notch-clear     empty and cut-off DEFs                            exit 1
+notch-clear     final DEFs of releases 1.0 to 1.3, rebuilt at     24 shapes of four nets each, on M2 to
+                commit 8e81d2a, routed with the old keep-out      M7, within 41 nm of the faces, exit 1
 floorplan       the revision's floorplan at 160.38 by 106.92 um,  ``the die is 106.92 um high, not the
                 from a netlist 2.7 um² larger                     frozen 105.84 um``, exit 1
 =============== ================================================= ======================================

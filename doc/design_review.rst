@@ -361,7 +361,9 @@ Bench runs are named by their ``+test`` argument.
        faces on every layer, room for one wire of the block along both
        faces inside the notch, while the abstract obstructs the L alone. A
        wire there would short or crowd the PHY or the parent's wires to
-       the lane pins, and neither DRC nor LVS of the block sees it.
+       the lane pins, and neither DRC nor LVS of the block sees it. The
+       final layouts of releases 1.0 to 1.3 hold 24 such shapes of four
+       nets, within 41 nm of the faces near the bend.
      - medium
      - Only each face's pin layer is pulled back, by the spacing between a
        pin and the blockage (18 nm on M3, 72 nm on M4), too narrow for a

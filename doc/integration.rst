@@ -314,11 +314,16 @@ the block's own wires over them, on M3 at the north face and M4 at the
 east face, and none crosses a face line. The GDS also holds two boxes on
 layers that are no mask layers of the kit: the bounding box on 235/0 (the
 cell outline) and the notch on 31/0 (the marker of its placement
-blockage). The parent's stream-out may drop both. Releases 1.0 to 2.0 were
-routed with the notch's blockages two tracks short of the faces, which
-left room for a wire of the block along both faces inside the notch.
-Release 2.0's final layout was checked and holds none there; the layouts
-of releases 1.0 to 1.3 were not checked.
+blockage). The parent's stream-out may drop both.
+
+Releases 1.0 to 2.0 were routed with the notch's blockages two tracks
+short of the faces. The final layouts of releases 1.0 to 1.3, rebuilt
+byte-equal to release run R6's at commit 8e81d2a, hold 24 shapes of four
+of the block's own nets (``_0032_``, ``_0039_``, ``_0046_`` and
+``_0051_``, wires and vias on M2 to M7) in the notch, all within 41 nm of
+its faces near the bend; the notch check lists them. A parent that takes
+one of those releases must keep the PHY and its own wires that far from
+the faces there. Release 2.0's final layout holds none.
 
 Pins
 ----

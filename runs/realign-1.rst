@@ -106,7 +106,12 @@ detailed-route violations                   0          0          0
 =========================================== ========== ========== ==========
 
 GL1 is release 2.0's layout, rebuilt byte-equal this session and checked
-with the same script. A routing of GL1's database with the new blockages
+with the same script. The final layouts of releases 1.0 to 1.3, rebuilt at
+commit 8e81d2a byte-equal to run R6's ("4 equal, 0 differ or missing"),
+fail the check with the same 24 shapes each: "Notch check failed: 24
+shapes in the notch (3 on M2, 4 on M3, 6 on M4, 4 on M6, 3 on M7, 1 on V2,
+1 on V3, 2 on V6)", on the nets ``_0032_``, ``_0039_``, ``_0046_`` and
+``_0051_``, at most 41 nm inside the faces near the bend. A routing of GL1's database with the new blockages
 also ended with 0 violations, an empty notch and the same pins. The GDS
 of each holds two boxes in the notch on layers that are no mask layers,
 235/0 (the bounding box) and 31/0 (the notch's placement blockage).
@@ -219,6 +224,5 @@ the flow lane took 97, 24, 171 and 23 s for the place, equivalence, early
 and floorplan steps at 1.0 GHz and 38, 19, 155 and 33 s in the grade.
 
 Not run: 14 words of lane skew (48 ns) in the grade, which the mended
-settling would leave at 25 words by the specification's derivation; the
-notch check on the layouts of releases 1.0 to 1.3; coverage, mutants and
-gate-level runs at 1200 MHz.
+settling would leave at 25 words by the specification's derivation;
+coverage, mutants and gate-level runs at 1200 MHz.

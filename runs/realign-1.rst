@@ -223,6 +223,27 @@ those of CI alone. The longest lane, the 1.0 GHz bench with coverage, took
 the flow lane took 97, 24, 171 and 23 s for the place, equivalence, early
 and floorplan steps at 1.0 GHz and 38, 19, 155 and 33 s in the grade.
 
+Release run R10
+---------------
+
+A clean clone of bcf1d8d with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_SIDE=2 SIGNOFF_JOBS=7`` from
+00:49 UTC. The builds (sources, synthesis, both layouts, views and own
+checks) took 21 minutes, and their final DEFs and text views were
+byte-equal to RL1's and RG1's. The two sign-off runs it had started were
+stopped after a minute and started again by hand in the clone with the
+same command but more jobs for the larger fault list (``signoff run
+signoff/jst_realign.toml -j 9 --release`` and ``signoff run
+signoff/jst_fast_realign.toml -j 6 --release``, from 01:11 UTC). They
+ended::
+
+    SIGNOFF PASS jst_realign: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS jst_fast_realign: 31 passed; not applicable: frozen, antenna, levels
+
+at 03:08 UTC. Both report.json files say release true and verdict PASS,
+the record check passed 17 of 17 against S13's and S14's figures, and
+the faults check 15 of 15 and 9 of 9.
+
 Not run: 14 words of lane skew (48 ns) in the grade, which the mended
 settling would leave at 25 words by the specification's derivation;
 coverage, mutants and gate-level runs at 1200 MHz.

@@ -1,4 +1,4 @@
-# THE REALIGNMENT REVISION (release 2.1)
+# THE REALIGNMENT REVISION (release 2.2; release 2.1 at commit bcf1d8d)
 # Release 1.3's function with the mended realignment after an ingress error,
 # laid out anew twice in release 1.0's outline and pins: at 1.0 GHz as the
 # flow's variant realign and at 1.1 GHz as the variant fast_realign. Its RTL

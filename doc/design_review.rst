@@ -13,7 +13,8 @@ release 1.3 before its RTL and bench were written. SG-1 to SG-6 are the
 cases read through the plan and the limits of the 1.1 GHz speed grade of
 release 2.0 before its synthesis and layout. RA-1 to RA-3 are faults
 found after release 2.0 in the ingress, in the routing of the notch and in
-the Gray-bus report, which release 2.1 mends. Each row gives the
+the Gray-bus report, which release 2.1 mends. RA-4 is a fault of release
+2.1's ingress, which release 2.2 mends. Each row gives the
 failing case against the original plan, its severity, the fix that the
 specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -348,11 +349,10 @@ Bench runs are named by their ``+test`` argument.
        the timeout bit, and a whole frame is lost (at the fourth such error
        with 12 words of skew, the seventh with none).
      - high
-     - The settling ends with the first round in which every lane's fill
-       is at least 6 words, four rounds at the latest, so markers that were
-       already waiting settle one round. The specification derives 23
-       words for a good alignment and a bound that holds for repeated
-       errors.
+     - Release 2.1 ended the settling with the first round in which every
+       lane's fill is at least 6 words, four rounds at the latest, so that
+       markers that were already waiting settled one round; release 2.2
+       takes them without settling (RA-4).
      - ``skew_fast``'s late-error phase (13 errors at 12 words of skew and
        at none, every next frame counted in full) at both speeds; fault
        ``settle_four_rounds``
@@ -383,3 +383,23 @@ Bench runs are named by their ``+test`` argument.
        the 800 ps delay stays without clocks.
      - the Gray-bus report of both layouts of release 2.1; fault
        ``gray_launch_clock_late``
+   * - RA-4
+     - With the lanes at +200 ppm and word 4095 of lane 3, the last
+       record of a frame, damaged every few frames, the search of release
+       2.1 ends at once, but its settling round and the cycle that enters
+       it take the markers 5 cycles after the merge would have taken them,
+       which raises every fill by 1.25 words at each error. The drift
+       correction takes back only 0.18 words a frame, so the leading lane
+       reaches the 28-word fill limit and a whole frame is lost (at the
+       thirteenth error with an error every fourth frame and 12 words of
+       skew, at the seventh with an error in every frame).
+     - high
+     - When all four markers are at their heads and every fill is at least
+       4 words, the search cycle that sees them is the first turn of the
+       marker round and takes lane 0's marker, no later than the merge
+       would have. The specification derives 22 words for a good
+       alignment and a bound that holds with an error in every frame.
+     - ``skew_fast``'s four phases of 150 frames with word 4095 of lane 3
+       damaged in every frame and in every fourth frame, at 12 words of
+       skew and at none, every frame counted and the errors register read
+       between errors, at both speeds; fault ``settle_one_round``

@@ -100,29 +100,34 @@ Alignment
     as defined under Drift).
 
   The waiting markers are then discarded, the timeout bit is set and the
-  search goes on. When all four hold their marker the reader settles for
-  one to four rounds and then takes the four markers in one round. The
-  settling ends with the first round at whose last cycle every lane's
-  fill (as defined under Drift) is at least 6 words, the middle of the
-  window below, and after four rounds at the latest, so that the smallest
-  fill starts inside the window. A marker that reaches an empty buffer
-  comes with a fill of one or two words and settles four rounds. Markers
-  that were already waiting behind other words, as after an error in the
-  last words of a frame, settle one round when every fill is at least 6,
-  so a realignment leaves the fill where the merge had it. Releases 1.0
-  to 2.0 settle four rounds in every case. The fill limit of 28 words
-  also holds in the cycle in which the fourth marker reaches its head and
-  during the settling, and reaching it there discards the four markers
-  and sets the timeout bit in the same way. If the limit is not reached,
-  the ingress is aligned. The marker round raises ``rec_marker`` and,
-  when it aligns, the alignment pulse, both in the cycle of lane 3's
-  marker.
+  search goes on. When all four hold their marker and every lane's fill
+  (as defined under Drift) is at least 4 words, the bottom of the window
+  below, the markers were already waiting, as after an error in the last
+  words of a frame. The cycle in which the search sees the fourth of them
+  at its head is then the first turn of the marker round: it takes lane
+  0's marker, and lanes 1 to 3 follow in the next three cycles. The merge
+  would have taken these markers no earlier, so the realignment leaves
+  every fill no higher than the merge would have left it. Otherwise the
+  reader settles for one to four rounds and then takes the four markers
+  in one round. The settling ends with the first round at whose last
+  cycle every lane's fill is at least 6 words, the middle of the window,
+  and after four rounds at the latest, so that the smallest fill starts
+  inside the window. A marker that reaches an empty buffer comes with a
+  fill of one or two words and settles four rounds. Releases 1.0 to 2.0
+  settle four rounds in every case, and release 2.1 one to four rounds,
+  also before markers that were already waiting. The fill limit of 28 words also holds
+  in the cycle in which the fourth marker reaches its head and during the
+  settling, and reaching it there discards the four markers and sets the
+  timeout bit in the same way. If the limit is not reached, the ingress
+  is aligned. The marker round raises ``rec_marker`` and, when it aligns,
+  the alignment pulse, both in the cycle of lane 3's marker.
 
   When the fourth lane's marker reaches an empty buffer, the marker round
-  that aligns ends 28 to 30 core cycles after that marker is sampled at
-  its pins. When the markers were already waiting, it ends 9 core cycles
-  after the last of them reaches its head if the settling takes one
-  round, and 4 cycles later for each further round.
+  that aligns ends 24 to 26 core cycles after the lane edge that writes
+  that marker (edge n + 1). When the markers were already waiting, it ends
+  4 core cycles after the last of them reaches its head with every fill at
+  least 4 words, and otherwise 9 cycles after it when the settling takes
+  one round, and 4 cycles later for each further round.
 
 Drift
   In the round after the marker round the reader deals with the idle
@@ -139,9 +144,9 @@ Drift
   One drop or repeat a frame takes back the 0.82 words that 200 ppm adds
   or removes in a frame, so the smallest fill stays within a word or two
   of the window. A realignment after an error leaves it there, because
-  the settling ends after one round once every fill is at least 6
-  (Alignment), so this holds after any number of errors. The
-  specification derives the bound.
+  markers that were already waiting are taken no later than the merge
+  would have taken them (Alignment), so this holds however often such
+  errors come, also in every frame. The specification derives the bound.
 
 Checks
   Once aligned, the reader expects every lane's marker at word 0 of each
@@ -590,9 +595,11 @@ core reset while armed                      disarmed, single reads 0
 Speed grade at 1.1 GHz
 ----------------------
 
-From release 2.0 the block also comes as a 1.1 GHz grade, level
-``jst_fast``. Its function is release 1.3's, cycle for cycle, and its ports
-and registers are those above. core_clk runs at 0.909 ns, each lane clock
+From release 2.0 the block also comes as a 1.1 GHz grade. Level
+``jst_fast`` (release 2.0) has release 1.3's function, cycle for cycle, so
+it settles 16 core cycles before every marker round that aligns. Level
+``jst_fast_realign``, release 2.2's grade, has release 2.2's function, cycle
+for cycle. The ports and registers of both are those above. core_clk runs at 0.909 ns, each lane clock
 at 3.6352 ns (a quarter of the core clock, 200 ppm fast, rounded down to
 0.1 ps) and ring_clk at 10 ns, and scan shift stays at 100 MHz. A rule
 above that counts core cycles holds at the grade in core cycles, so only
@@ -618,7 +625,10 @@ reset seen, after the input changes             2 to 3 cycles of its domain core
                                                                             7.27 to 10.91 ns, ring 20 to
                                                                             30 ns
 marker wait, from the first marker at a head    56 core cycles (14 words)   50.90 ns
-settling before the marker round                4 to 16 core cycles         3.64 to 14.54 ns
+settling before the marker round                none with markers waiting   none, or 3.64 to 14.54 ns
+                                                and every fill at least 4,  (``jst_fast``: 14.54 ns)
+                                                else 4 to 16 core cycles
+                                                (``jst_fast``: 16)
 table clear, rebuild, pattern bank clear        256, 512, 128 core cycles   232.70, 465.41, 116.35 ns
 =============================================== =========================== ============================
 

@@ -151,18 +151,26 @@ Lane buffer fill
     when an error hits the last words of a frame while the smallest fill
     is at the top of its window. The leading lane then holds
     8 + 1 + 1 + 12 = 22 words (window, drift, synchronizer and skew). The
-    next markers are already waiting, every fill is 6 or more, so the
-    settling ends after one round, which raises it to 23. A marker that
+    next markers are already waiting with every fill at 4 or more, so the
+    search cycle that sees the fourth of them takes lane 0's marker and
+    the fill rises no further. When some fill is below 4, the settling
+    ends once every fill is at least 6, from a smallest fill of at most 3,
+    so the leading lane then holds at most 6 + 1 + 12 = 19. A marker that
     reaches an empty buffer settles four rounds from a fill of at most 2,
     so the leading lane then holds at most 2 + 4 + 1 + 12 = 19.
-  * The bound holds for repeated errors. The search discards the words up
-    to the markers and the settling and marker rounds take about as long
-    as the merge would have taken for them, so the smallest fill after the
-    realignment is within a word of its value at the error, and the drift
-    correction (one word a frame against 0.82) returns it to its window.
+  * The bound holds for repeated errors, also one in every frame. The
+    merge would take lane 0's next marker in the cycle after the last word
+    of lane 3. After an error in that word, that cycle is the search cycle
+    that sees all four markers, and it takes lane 0's marker. After an error
+    in an earlier word the search discards the other lanes' words up to
+    their markers at one a cycle, faster than the merge takes them. So a
+    realignment behind markers that were already waiting leaves every
+    fill no higher than the merge would have left it, and the drift
+    correction (one word a frame against 0.82) keeps the smallest fill in
+    its window however often such errors come.
 
-  Any limit from 24 to 30 meets these bounds. The limit is 28, which
-  leaves five words above a good alignment and two below an overflow. With the 14-word timeout alone, a fault at a marker round let
+  Any limit from 23 to 30 meets these bounds. The limit is 28, which
+  leaves six words above a good alignment and two below an overflow. With the 14-word timeout alone, a fault at a marker round let
   the waiting lanes reach 22 + 14 = 36 words.
 
 Histogram spacing
@@ -451,10 +459,10 @@ Lane skew
   the reader would discard the markers and never align. The limit and
   the rest of the function are locked with release 1.3's, so the grade
   cannot absorb 48 ns. The grade misses the requirements' 48 ns of lane
-  skew for this reason. Release 2.1's grade settles one round when the
-  markers were already waiting, which would leave that case at 25 words,
-  below the limit, but 14 words of skew have not been run, so its skew
-  budget for the PHY also stays 43.6 ns.
+  skew for this reason. Release 2.2's grade takes markers that were
+  already waiting without settling, which would leave that case at
+  24 words, below the limit, but 14 words of skew have not been run, so
+  its skew budget for the PHY also stays 43.6 ns.
 
 Status
 ------
@@ -486,13 +494,18 @@ the change as 13 spare cells on nets of release 1.2, and the
 equivalence check proves the mapped netlist against that synthesis.
 
 Release 2.1 mends the realignment after an error in the last words of a
-frame (the interface notes, section Merge, and section Memories, Lane
-buffer fill, above). Its RTL change is the patch
-``eco/realign/realign_rtl.patch`` on release 1.3's patched RTL, one more
-condition that ends the ingress's settling, and its bench change
-``eco/realign/realign_bench.patch`` on release 1.3's patched bench, a
-late-error phase in the ``skew_fast`` run. Synthesis of the patched RTL
-draws every unit anew, and the notch keep-out of the routing changed with
-it, so release 2.1 is synthesized once and laid out
-anew twice in release 1.0's outline and pins: at 1.0 GHz (level
-``jst_realign``) and in the 1.1 GHz grade (level ``jst_fast_realign``).
+frame, and release 2.2 mends it for any number of such errors (the
+interface notes, section Merge, and section Memories, Lane buffer fill,
+above). The RTL change of release 2.2 is the patch
+``eco/realign/realign_rtl.patch`` on release 1.3's patched RTL: the search
+cycle that sees four markers already waiting, with every fill inside the
+window, takes lane 0's marker, and otherwise the settling ends with the
+first round in which every fill is at least 6 words. Its bench change
+``eco/realign/realign_bench.patch`` on release 1.3's patched bench adds to
+the ``skew_fast`` run a late-error phase and four phases of 150 frames
+each with the last record of lane 3 damaged in every frame or in every
+fourth frame. Synthesis of the patched RTL draws every unit anew, so
+release 2.2 is synthesized once and laid out anew twice in release 1.0's
+outline and pins: at 1.0 GHz (level ``jst_realign``) and in the 1.1 GHz
+grade (level ``jst_fast_realign``). Release 2.1's patches are those of
+commit bcf1d8d.

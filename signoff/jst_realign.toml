@@ -160,6 +160,13 @@ name = "settle_four_rounds"
 patch = "tests/faults/realign_settle_four_rounds.patch"
 fails = "bench:run/test=skew_fast,seed=2"
 
+# The settling round of release 2.1 before markers that were already waiting,
+# which the phases with the last record of lane 3 damaged must catch
+[[fault]]
+name = "settle_one_round"
+patch = "tests/faults/realign_settle_one_round.patch"
+fails = "bench:run/test=skew_fast,seed=2"
+
 # The holdoff and single-shot faults of release 1.3, on the revision's
 # sources, caught by the holdoff run and its single-shot phase
 [[fault]]

@@ -1,5 +1,5 @@
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index e19d209..8f9a111 100644
+index e19d209..ee89541 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -508,6 +508,7 @@ module jst_tb;
@@ -26,7 +26,7 @@ index e19d209..8f9a111 100644
          note_sent(lane_word[lane]);
        end
      end
-@@ -708,6 +711,12 @@ module jst_tb;
+@@ -708,6 +711,13 @@ module jst_tb;
    longint throughput_first_edge = -1;
    longint throughput_last_edge = -1;
  
@@ -35,11 +35,12 @@ index e19d209..8f9a111 100644
 +  int counted_strobes = 0;
 +  bit watch_fill = 0;
 +  int fill_most[4] = '{0, 0, 0, 0};             // most words a lane had sent behind a record when it merged
++  int frame_strobes[16];                         // strobes of each of the last 16 frames
 +
    function automatic void fail(string message);
      errors++;
      if (errors <= 20) $display("ERROR at %0.1f ns: %s", $realtime, message);
-@@ -755,6 +764,18 @@ module jst_tb;
+@@ -755,6 +765,18 @@ module jst_tb;
      end
    endfunction
  
@@ -58,16 +59,17 @@ index e19d209..8f9a111 100644
    function automatic int residual_bin(int r_pj);
      int magnitude;
      magnitude = r_pj < 0 ? -r_pj : r_pj;
-@@ -1062,6 +1083,8 @@ module jst_tb;
+@@ -1062,6 +1084,9 @@ module jst_tb;
        fail("calibration ends too close to a marker for the bench to place the restart");
      if (have_event && chosen.trigger && (match_stay || match_moved)) begin
        give_strobe(chosen, merge);
 +      if (item.frame == counted_frame) counted_strobes++;
++      frame_strobes[item.frame % 16]++;
 +      if (watch_fill) note_fill(item, merge + edge_zero);
        if (last_valid && item.frame == last_frame + 1) begin
          gap = merge - last_merge - (longint'(FRAME_RECORDS) - last_index + item.index);
          if (gap == 4) drops_seen++;
-@@ -1633,6 +1656,90 @@ module jst_tb;
+@@ -1633,6 +1658,155 @@ module jst_tb;
      drain();
    endtask
  
@@ -146,19 +148,84 @@ index e19d209..8f9a111 100644
 +    clear_errors();
 +  endtask
 +
++  // LAST RECORD OF LANE 3
++  // Word 4095 of lane 3, the last record of a frame and the last word that
++  // the merge takes before the next markers, is replaced by an idle or a
++  // reserved word in every frame and then in every fourth frame, at +200
++  // ppm. Every next marker already waits in its buffer when the search
++  // begins, so the realignment must leave every fill where the merge would
++  // have left it, however many such errors come. Each frame must give all
++  // its records but the damaged one, and each read of the errors register
++  // between two errors must show lane 3's out-of-place bit alone, with the
++  // timeout bit clear.
++  localparam int LAST_RECORD_FRAMES = 150;
++
++  // Old faults are taken off the list, which the lanes search at every word
++  function automatic void forget_faults();
++    for (int i = faults.size() - 1; i >= 0; i--)
++      if (faults[i].word_index + 64 < slowest_word) faults.delete(i);
++  endfunction
++
++  task automatic last_record_errors(prng random, int every);
++    int first;
++    int frame;
++    int expected;
++    int lost_frames;
++    bit damaged;
++    bit [31:0] value;
++    fault_t fault;
++    next_position(2000);
++    first = frame_now() + 1;
++    for (int i = 0; i < 16; i++) frame_strobes[i] = 0;
++    lost_frames = 0;
++    for (frame = first; frame <= first + LAST_RECORD_FRAMES; frame++) begin
++      wait_word(frame, 1000);
++      forget_faults();
++      if (frame > first) begin
++        damaged = (frame - 1 - first) % every == 0;
++        expected = damaged ? FRAME_RECORDS - 1 : FRAME_RECORDS;
++        if (frame_strobes[(frame - 1) % 16] != expected) begin
++          lost_frames++;
++          fail($sformatf("frame %0d, %0d frames into the errors in word %0d of lane 3 every %0d frames, gave %0d strobes, expected %0d",
++                         frame - 1, frame - 1 - first, FRAME_WORDS - 1, every, frame_strobes[(frame - 1) % 16], expected));
++        end
++        if (damaged) begin
++          expect_errors(32'h1 << 7, 32'h3FFF & ~(32'h1 << 7), value);
++          clear_errors();
++        end else begin
++          expect_errors(0, 32'h3FFF, value);
++        end
++      end
++      frame_strobes[(frame + 1) % 16] = 0;
++      if (frame < first + LAST_RECORD_FRAMES && (frame - first) % every == 0) begin
++        fault.lane = 3;
++        fault.word_index = longint'(frame) * FRAME_WORDS + FRAME_WORDS - 1;
++        fault.word = random.below(2) == 0 ? idle_word() : {2'(TYPE_RESERVED), 38'd0};
++        faults.push_back(fault);
++        allow_loss(fault.word_index, frame + 1);
++      end
++    end
++    $display("%0d frames with word %0d of lane 3 damaged every %0d frames at lane skew %0d %0d %0d %0d: %0d frames short",
++             LAST_RECORD_FRAMES, FRAME_WORDS - 1, every, skew[0], skew[1], skew[2], skew[3], lost_frames);
++  endtask
++
 +  task automatic test_late_errors();
 +    prng random;
 +    random = new(longint'(seed) + 31);
 +    late_errors(random, LATE_ERRORS_SKEWED);
++    last_record_errors(random, 1);
++    last_record_errors(random, 4);
 +    level_lanes();
 +    late_errors(random, LATE_ERRORS_LEVEL);
++    last_record_errors(random, 1);
++    last_record_errors(random, 4);
 +    drain();
 +  endtask
 +
    // LONG LANE RESET ENDING BEFORE A MARKER
    // The lane is held in reset for 100 words and released 5 words before it
    // sends its marker. Words that arrive during the reset are not written, so
-@@ -2950,7 +3057,10 @@ module jst_tb;
+@@ -2950,7 +3124,10 @@ module jst_tb;
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
@@ -170,3 +237,11 @@ index e19d209..8f9a111 100644
        "skew_slow": test_skew(-200.0);
        "resets_alone": test_resets_alone();
        "resets_together": test_resets_together();
+@@ -2973,6 +3150,7 @@ module jst_tb;
+ 
+   initial begin
+     #1;
++    if (test_name == "skew_fast") watchdog_ns = 14000000.0;   // over 600 frames of late errors
+     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+     #(watchdog_ns * period_ns);
+     $display("ERROR: watchdog expired in test %s", test_name);

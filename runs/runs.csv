@@ -35,3 +35,5 @@ RT3,2026-12-25,final (release 2.1 at 1.0 GHz; new notch keep-out; outline 160.38
 RT4,2026-12-25,final (release 2.1 at 1.1 GHz; new notch keep-out; outline 160.38 by 106.92 um; pins moved),25.4,0,12.2,0,0,,
 RL1,2026-12-25,final (release 2.1 at 1.0 GHz; new notch keep-out; frozen outline),26.5,0,9.3,0,0,7197,34277
 RG1,2026-12-25,final (release 2.1 at 1.1 GHz; new notch keep-out; frozen outline),27.4,0,12.0,0,0,7215,34301
+RL2,2026-12-26,final (release 2.2 at 1.0 GHz; release 2.1's flow and frozen outline),24.4,0,12.0,0,0,7152,33897
+RG2,2026-12-26,final (release 2.2 at 1.1 GHz; release 2.1's flow and frozen outline),24.8,0,12.0,0,0,7171,33957

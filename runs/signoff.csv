@@ -31,19 +31,19 @@ jst_fast,timed_endpoints,20470
 jst_fast,wire_length_um,176565
 jst_fast_realign,bench_edges_per_cycle,1
 jst_fast_realign,bench_trigger_latency_cycles,10
-jst_fast_realign,cell_area_um2,4906.14
+jst_fast_realign,cell_area_um2,4862.3
 jst_fast_realign,core_area_um2,15256.5
 jst_fast_realign,die_area_um2,16803.2
 jst_fast_realign,excepted_endpoints,1076
 jst_fast_realign,exceptions,9
-jst_fast_realign,hold_slack_ns,0.012414
+jst_fast_realign,hold_slack_ns,0.012081
 jst_fast_realign,max_delays_ns,0.8
 jst_fast_realign,period_ns,0.909
-jst_fast_realign,power_mw,81.9863
-jst_fast_realign,setup_slack_ns,0.03687
-jst_fast_realign,synth_cells,29921
+jst_fast_realign,power_mw,81.7882
+jst_fast_realign,setup_slack_ns,0.031802
+jst_fast_realign,synth_cells,29818
 jst_fast_realign,timed_endpoints,20470
-jst_fast_realign,wire_length_um,177011
+jst_fast_realign,wire_length_um,176555
 jst_holdoff,bench_edges_per_cycle,1
 jst_holdoff,bench_trigger_latency_cycles,10
 jst_holdoff,cell_area_um2,4861.38
@@ -61,19 +61,19 @@ jst_holdoff,timed_endpoints,20462
 jst_holdoff,wire_length_um,177543
 jst_realign,bench_edges_per_cycle,1
 jst_realign,bench_trigger_latency_cycles,10
-jst_realign,cell_area_um2,4888.85
+jst_realign,cell_area_um2,4843.62
 jst_realign,core_area_um2,15256.5
 jst_realign,die_area_um2,16803.2
 jst_realign,excepted_endpoints,1076
 jst_realign,exceptions,9
-jst_realign,hold_slack_ns,0.012245
+jst_realign,hold_slack_ns,0.009486
 jst_realign,max_delays_ns,0.8
 jst_realign,period_ns,1
-jst_realign,power_mw,74.4303
-jst_realign,setup_slack_ns,0.034343
-jst_realign,synth_cells,29921
+jst_realign,power_mw,74.3981
+jst_realign,setup_slack_ns,0.031161
+jst_realign,synth_cells,29818
 jst_realign,timed_endpoints,20470
-jst_realign,wire_length_um,177192
+jst_realign,wire_length_um,174907
 jst_single,bench_edges_per_cycle,1
 jst_single,bench_trigger_latency_cycles,10
 jst_single,cell_area_um2,4947.99

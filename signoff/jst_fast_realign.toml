@@ -1,6 +1,11 @@
 include = ["signoff/jst_fast_realign.limits.toml"]
 design = "grade/jst_fast_realign.json"
 
+# The skew_fast run simulates 11 ms of core time, since its phases with the
+# last record of lane 3 damaged need 600 frames, and takes about 40 minutes
+# on a netlist. Every tool's time-out is three times the command's default.
+patience = 3
+
 # THE REALIGNMENT REVISION AT 1.1 GHZ
 # The revision's function laid out anew with core_clk at 909 ps, in release
 # 1.0's outline and pins (make fast-realign-final), from the same synthesis as

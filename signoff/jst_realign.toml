@@ -1,6 +1,11 @@
 include = ["signoff/jst_realign.limits.toml"]
 design = "build/realign/design.json"
 
+# The skew_fast run simulates 11 ms of core time, since its phases with the
+# last record of lane 3 damaged need 600 frames, and takes about 40 minutes
+# on a netlist. Every tool's time-out is three times the command's default.
+patience = 3
+
 # THE REALIGNMENT REVISION AT 1.0 GHZ
 # Release 1.3's function with the mended realignment, synthesized by release
 # 1.3's script and laid out anew in release 1.0's outline and pins (make

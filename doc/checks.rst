@@ -528,14 +528,18 @@ gray_launch_far     the placement of the Gray launch flop         ``gray-bus``: 
                                                                   179 ps at fast
 =================== ============================================= ===========================================
 
-The configurations of release 2.1 list release 1.0's three RTL faults and
-their second catches as patches of the revision's sources, and four more:
+The configurations of release 2.2 list release 1.0's three RTL faults and
+their second catches as patches of the revision's sources, and five more:
 
 =========================== ============================================= ===========================================
 fault                       what it breaks                                caught by
 =========================== ============================================= ===========================================
 ``settle_four_rounds``      the mended settling, which lasts four rounds  bench ``skew_fast``: "no realignment after
                             again also when the markers were waiting      the error at word 4093 of lane 1"
+``settle_one_round``        the marker round taken at once behind         bench ``skew_fast``: "errors register
+                            markers that were already waiting, which      0x00000180 has unexpected bits 0x00000100"
+                            settle one round again, as in release 2.1     at the seventh error in the last record of
+                                                                          lane 3, and the next frame's records lost
 ``gray_launch_far``         as above, on the revision's final layouts     ``gray-bus``: "wptr_synchronizer: arrivals
                                                                           spread over"
 ``gray_launch_clock_late``  150 ps of net delay to the clock pin of       ``gray-bus``: spread of
@@ -548,8 +552,10 @@ fault                       what it breaks                                caught
 =========================== ============================================= ===========================================
 
 The 1.0 GHz configuration also lists release 1.3's holdoff and single-shot
-faults, caught by the ``holdoff`` run. Sign-off runs S13 and S14 caught
-every fault (15 of 15 and 9 of 9). The old Gray-bus report passes
+faults, caught by the ``holdoff`` run. The faults check of the release
+runs S17 and S18 had not ended when this was written; the five faults of
+the ingress and the layout faults were each seen to fail in scratch builds
+of the bench or by hand on the final layouts (``runs/realign-2.rst``). The old Gray-bus report passes
 ``gray_launch_clock_late`` (44.6 ps on GL1), which is why it was mended.
 
 The configuration of release 1.1 lists one fault of the change,

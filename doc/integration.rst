@@ -224,21 +224,25 @@ part of the slot; holding the drop at 1.16% would take about a tenth less
 resistance from the supply pins to the lane buffers, which was not tried.
 These figures are estimates, for the reasons of section Estimates.
 
-Release 2.1
------------
+Releases 2.1 and 2.2
+--------------------
 
 Release 2.1 mends the ingress's realignment after an error in the last
 words of a frame, keeps the router out of the notch and measures the Gray
-buses' spread with their clocks. It comes at 1.0 GHz (level
-``jst_realign``, layout RL1) and as the 1.1 GHz grade (level
-``jst_fast_realign``, layout RG1), each laid out anew for the place of
-releases 1.3 and 2.0 in the parent. For the parent, these change:
+buses' spread with their clocks. Release 2.2 mends the realignment again,
+so that it holds however often such errors come. Release 2.2 comes at
+1.0 GHz (level ``jst_realign``, layout RL2) and as the 1.1 GHz grade (level
+``jst_fast_realign``, layout RG2), each laid out anew for the place of
+releases 1.3 and 2.0 in the parent and of release 2.1 (layouts RL1 and
+RG1, commit bcf1d8d). This section gives release 2.2. For the parent,
+these change against releases 1.3 and 2.0:
 
-* after an error in the last words of a frame the ingress settles one
-  round instead of four when the next markers were already waiting, so
-  repeated errors no longer lose a whole frame ("Interface of the
-  jitter-separation trigger", section Merge). Ports, registers and every
-  other rule are those of release 1.3;
+* after an error, markers that already wait at every head with every
+  fill at 4 words or more are taken in the search cycle that sees them,
+  no later than the merge would have taken them, so repeated errors no
+  longer lose a whole frame ("Interface of the jitter-separation
+  trigger", section Merge). Ports, registers and every other rule are
+  those of release 1.3;
 * no shape of the block lies in the notch (section Outline and notch);
 * the timing models, SDC and Gray-bus reports are the layouts' own, in
   ``views/realign`` and ``views/fast_realign``;
@@ -248,12 +252,13 @@ releases 1.3 and 2.0 in the parent. For the parent, these change:
   ========= ========= ======= ======= ======== ======= ======= ========
   level     clock     SS min  SS max  SS skew  FF min  FF max  FF skew
   ========= ========= ======= ======= ======== ======= ======= ========
-  1.0 GHz   core_clk  145.2   188.3   43.0     87.9    119.0   31.1
-  1.0 GHz   lane_clk0 67.5    80.4    13.0     36.1    47.9    11.8
-  1.0 GHz   ring_clk  62.5    67.6    5.1      36.4    39.6    3.2
-  1.1 GHz   core_clk  144.7   188.6   43.9     86.9    115.7   28.8
-  1.1 GHz   lane_clk0 71.1    88.1    17.0     37.7    52.6    14.8
-  1.1 GHz   ring_clk  66.7    73.0    6.2      39.1    42.7    3.5
+  1.0 GHz   core_clk  154.9   188.6   33.7     94.0    118.0   24.0
+  1.0 GHz   lane_clk0 62.5    75.5    13.1     33.9    43.7    9.9
+  1.0 GHz   lane_clk1 63.8    75.6    11.8     34.5    44.1    9.5
+  1.0 GHz   ring_clk  65.7    71.2    5.6      38.6    42.3    3.7
+  1.1 GHz   core_clk  141.4   179.9   38.4     85.6    112.2   26.6
+  1.1 GHz   lane_clk0 65.2    79.4    14.2     34.7    47.3    12.6
+  1.1 GHz   ring_clk  67.7    73.0    5.3      39.2    42.7    3.5
   ========= ========= ======= ======= ======== ======= ======= ========
 
   The other lane clocks lie within these at both corners;
@@ -268,18 +273,20 @@ outline, the notch and every pin (each abstract has the SIZE and pins of
 budgets, the clocks' periods and uncertainties and the lane skew budget
 (12 words, 48 ns at 1.0 GHz and 43.6 ns in the grade).
 
-The power and drop come from the whole sign-off runs S13 and S14, with
-the activity of the workload run at each level's clocks and the macros'
-figures of the limits (scaled by 1.1 in the grade, as for release 2.0).
+The power comes from the runs that recorded the sign-off figures of RL2
+and RG2, with the activity of the workload run at each level's clocks and
+the macros' figures of the limits (scaled by 1.1 in the grade, as for
+release 2.0). The drop comes from the whole sign-off runs S17 and S18,
+which had not ended when this table was written.
 
 ====================================== ================== ================
-figure                                 jst_realign (S13)  jst_fast_realign
-                                                          (S14)
+figure                                 jst_realign (S17)  jst_fast_realign
+                                                          (S18)
 ====================================== ================== ================
-power, mW                              74.43              81.99
-IR drop VSS, %                         1.16               1.28
-IR drop VDD, %                         1.06               1.17
-parent's share of the 3% budget        1.84               1.72
+power, mW                              74.40              81.79
+IR drop VSS, %                         not ended          not ended
+IR drop VDD, %                         not ended          not ended
+parent's share of the 3% budget        not ended          not ended
 ====================================== ================== ================
 
 These figures are estimates, for the reasons of section Estimates.

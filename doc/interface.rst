@@ -115,12 +115,13 @@ Alignment
   inside the window. A marker that reaches an empty buffer comes with a
   fill of one or two words and settles four rounds. Releases 1.0 to 2.0
   settle four rounds in every case, and release 2.1 one to four rounds,
-  also before markers that were already waiting. The fill limit of 28 words also holds
-  in the cycle in which the fourth marker reaches its head and during the
-  settling, and reaching it there discards the four markers and sets the
-  timeout bit in the same way. If the limit is not reached, the ingress
-  is aligned. The marker round raises ``rec_marker`` and, when it aligns,
-  the alignment pulse, both in the cycle of lane 3's marker.
+  also before markers that were already waiting. The fill limit of 28
+  words also holds in the cycle in which the fourth marker reaches its
+  head and during the settling, and reaching it there discards the four
+  markers and sets the timeout bit in the same way. If the limit is not
+  reached, the ingress is aligned. The marker round raises ``rec_marker``
+  and, when it aligns, the alignment pulse, both in the cycle of lane 3's
+  marker.
 
   When the fourth lane's marker reaches an empty buffer, the marker round
   that aligns ends 24 to 26 core cycles after the lane edge that writes

@@ -185,13 +185,14 @@ The worst hold path at FF is ``scan_in[8]`` to a scan input of
 Runs S17 and S18, the same commands with ``-j 7`` and ``patience = 3``,
 started side by side at 08:34 UTC.
 
-At 10:21 UTC they had not ended. Every check that had ended had passed:
-in S17 lock, rebuilt, placement, grid, size, design, structure, LVS,
-equiv, electrical, parasitics, slack, corners, crossings, routing, macros,
-exceptions, clocks, constrained, sdc, rtl, bench (20 of 20) and power; in
-S18 the same but macros, rtl and power, and coverage. The gate-level runs
-of ``skew_fast`` had run about 40 minutes each with no time-out, and IR,
-DRC, mutants, gatesim and faults were still running.
+At 11:50 UTC they had not ended. Every check but faults and record had
+ended, and each had passed: in both runs lock, rebuilt, placement, grid,
+size, design, structure, LVS, equiv, electrical, parasitics, slack,
+corners, crossings, routing, macros, exceptions, clocks, constrained, sdc,
+rtl, bench (20 of 20), power, IR, DRC, coverage, gatesim (24 of 24, the
+netlist runs of ``skew_fast`` within the longer time-out), mutants and
+goals. The faults check, which builds the bench again for each planted
+fault, was still running.
 
 Not run
 -------

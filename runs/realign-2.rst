@@ -194,6 +194,15 @@ netlist runs of ``skew_fast`` within the longer time-out), mutants and
 goals. The faults check, which builds the bench again for each planted
 fault, was still running.
 
+S18 ended at 12:06 UTC::
+
+    SIGNOFF PASS jst_fast_realign: 31 passed; not applicable: frozen, antenna, levels
+
+with release true in its report.json, faults 10 of 10, record 17 of 17, IR
+drop VDD 1.17% and VSS 1.28%, 81.79 mW, coverage 99.31% of lines and
+99.12% of branches, mutants 30 of 30 and 20 of 20 in control. S17 had not
+ended at that time.
+
 Not run
 -------
 

@@ -201,7 +201,18 @@ S18 ended at 12:06 UTC::
 with release true in its report.json, faults 10 of 10, record 17 of 17, IR
 drop VDD 1.17% and VSS 1.28%, 81.79 mW, coverage 99.31% of lines and
 99.12% of branches, mutants 30 of 30 and 20 of 20 in control. S17 had not
-ended at that time.
+ended at that time. S17 ended at 12:26 UTC::
+
+    SIGNOFF FAIL jst_realign (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Faults 15 of 16: ``gray_launch_far`` failed because its command fails
+without the fault. On the clean RL2 DEF the Gray-bus report with
+parasitics estimated from the placement (``CHECK_SPEF=``, as that fault's
+command runs it) reads 151.1 ps of spread on lane 1's write pointer, over
+the 150 ps limit; with the extracted SPEF the report reads 123.8 ps and
+passes. Every other check of S17 passed. The fault's command needs a
+clean layout that passes the estimate, or a form of the fault judged on
+extracted parasitics; neither was done in this work.
 
 Not run
 -------

@@ -16,6 +16,9 @@ CHECK_SPEF ?=
 CHECK_SPEF_slow ?= $(CHECK_SPEF)
 CHECK_SPEF_typical ?= $(CHECK_SPEF)
 CHECK_SPEF_fast ?= $(CHECK_SPEF)
+# 1: the Gray-bus report estimates from the placement each net that the SPEF
+# leaves out.
+CHECK_ESTIMATE_UNEXTRACTED ?= 0
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 XCHECK_NETLISTS ?= $(SYNTH_NETLIST)
 REQUIRE_TREE ?= 0
@@ -71,7 +74,7 @@ gray-bus clock-report: | $(CHECKS_DIR)
 		esac; \
 		rm -f $(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt; \
 		CORNER=$$corner DEF_FILE=$(CHECK_DEF) SDC_FILE=$(CHECK_SDC) SPEF_FILE=$$spef \
-			REQUIRE_TREE=$(REQUIRE_TREE) REPORT_FILE=$(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt \
+			ESTIMATE_UNEXTRACTED=$(CHECK_ESTIMATE_UNEXTRACTED) REQUIRE_TREE=$(REQUIRE_TREE) REPORT_FILE=$(CHECKS_DIR)/$(CHECK_NAME)_$$corner.txt \
 			$(CHECK_SESSION) $(CHECK_SCRIPT) > $(CHECKS_DIR)/$(CHECK_NAME)_$$corner.log 2>&1 & \
 		sessions="$$sessions $$!"; \
 	done; \

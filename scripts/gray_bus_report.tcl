@@ -45,11 +45,22 @@ foreach clock [all_clocks] {
 }
 
 # PARASITICS
-# Clock nets are estimated only once their clocks are propagated.
+# Clock nets are estimated only once their clocks are propagated. With
+# ESTIMATE_UNEXTRACTED=1 every net is first estimated from the placement and
+# the SPEF then replaces the estimate of each net that it holds, so a net left
+# out of it keeps the estimate.
 if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" } {
+  set estimate_rest [expr { [info exists ::env(ESTIMATE_UNEXTRACTED)] && $::env(ESTIMATE_UNEXTRACTED) eq "1" }]
+  if { $estimate_rest } {
+    source $kit_platform/setRC.tcl
+    estimate_parasitics -placement
+  }
   read_spef $::env(SPEF_FILE)
   report_parasitic_annotation
   set parasitics "extracted ([file tail $::env(SPEF_FILE)])"
+  if { $estimate_rest } {
+    append parasitics ", nets that it leaves out estimated from placement"
+  }
 } else {
   source $kit_platform/setRC.tcl
   estimate_parasitics -placement

@@ -204,13 +204,16 @@ name = "no_disarm"
 patch = "tests/faults/realign_no_disarm.patch"
 fails = "bench:run/test=holdoff,seed=13"
 
-# The Gray-bus layout fault on the final layout. The extracted SPEF would keep
-# the moved flop's old wires, so the report estimates them from the placement
-# instead.
+# The Gray-bus layout fault on the final layout. The flop's nets leave the
+# extracted SPEF, since their wires still end at the old place, and the report
+# estimates just those from the placement; every other net keeps its extracted
+# parasitics. (With the whole layout estimated from the placement, lane 1's
+# write pointer of RL2 reads 151 ps without the fault.)
 [[fault]]
 name = "gray_launch_far"
-build = "tclsh tests/faults/move_gray_launch.tcl build/flow/results/asap7/jst/realign/6_final.def"
-command = "make gray-bus CHECK_DEF=build/flow/results/asap7/jst/realign/6_final.def CHECK_SPEF= CHECK_SDC=constraints/func.sdc CHECKS_DIR=build/realign/fault-checks"
+needs = ["build/flow/results/asap7/jst/realign/6_final.spef"]
+build = "tclsh tests/faults/move_gray_launch.tcl build/flow/results/asap7/jst/realign/6_final.def build/flow/results/asap7/jst/realign/6_final.spef"
+command = "make gray-bus CHECK_DEF=build/flow/results/asap7/jst/realign/6_final.def CHECK_SPEF=build/flow/results/asap7/jst/realign/6_final.spef CHECK_ESTIMATE_UNEXTRACTED=1 CHECK_SDC=constraints/func.sdc CHECKS_DIR=build/realign/fault-checks"
 says = "wptr_synchronizer: arrivals spread over"
 
 # The clock of one Gray launch flop made 150 ps late at its pin, with no data

@@ -1,8 +1,16 @@
 # INPUTS
-# The final DEF of release 1.0, or another layout's given as the argument
+# The final DEF of release 1.0, or another layout's given as the first
+# argument. A second argument names that layout's extracted SPEF: the nets of
+# the moved flop then leave it, since their wires still end at the old place,
+# and a report that estimates the nets missing from the SPEF estimates them
+# from the new placement.
 set def_file build/flow/results/asap7/jst/base/6_final.def
 if { $argc > 0 } {
   set def_file [lindex $argv 0]
+}
+set spef_file ""
+if { $argc > 1 } {
+  set spef_file [lindex $argv 1]
 }
 set launch {lanes\[1\].lane_rx.wptr_gray\[2\]}
 set sites_from_end 40
@@ -47,6 +55,7 @@ while { [gets $input line] >= 0 } {
       puts stderr "component without a placement: $line"
       exit 1
     }
+    set moved_name [lindex [string trim $line] 1]
     regsub $placed $line "+ PLACED ( $target_x $top_y ) $target_orient" line
     puts "moved: [string trim $line]"
     incr moved
@@ -62,3 +71,54 @@ if { $moved != 1 } {
   exit 1
 }
 file rename -force $def_file.moved $def_file
+
+# NETS OF THE MOVED FLOP
+# The SPEF names the flop in its name map, with escapes of its own. Each D_NET
+# whose connections hold a pin of that flop is left out.
+if { $spef_file eq "" } {
+  exit 0
+}
+set flop [string map {\\ {}} $moved_name]
+set input [open $spef_file r]
+set output [open $spef_file.stripped w]
+set index ""
+set in_net 0
+set dropped 0
+while { [gets $input line] >= 0 } {
+  if { $in_net } {
+    lappend net $line
+    if { $line eq "*END" } {
+      if { $index ne "" && [regexp "\\*I \\*$index:" [join $net \n]] } {
+        incr dropped
+      } else {
+        puts $output [join $net \n]
+      }
+      set in_net 0
+    }
+    continue
+  }
+  if { [string match "*D_NET *" $line] } {
+    set in_net 1
+    set net [list $line]
+    continue
+  }
+  if { [regexp {^\*(\d+) (\S+)$} $line -> number name]
+       && [string map {\\ {}} $name] eq $flop } {
+    if { $index ne "" } {
+      puts stderr "more than one name in $spef_file is $flop"
+      exit 1
+    }
+    set index $number
+  }
+  puts $output $line
+}
+close $input
+close $output
+
+if { $index eq "" || $dropped == 0 || $in_net } {
+  file delete $spef_file.stripped
+  puts stderr "no net of $flop left $spef_file (name index '$index', $dropped nets, unended net $in_net)"
+  exit 1
+}
+file rename -force $spef_file.stripped $spef_file
+puts "left out of [file tail $spef_file]: $dropped nets of $flop (name *$index)"

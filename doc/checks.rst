@@ -540,8 +540,12 @@ fault                       what it breaks                                caught
                             markers that were already waiting, which      0x00000180 has unexpected bits 0x00000100"
                             settle one round again, as in release 2.1     at the seventh error in the last record of
                                                                           lane 3, and the next frame's records lost
-``gray_launch_far``         as above, on the revision's final layouts     ``gray-bus``: "wptr_synchronizer: arrivals
-                                                                          spread over"
+``gray_launch_far``         as above, on the revision's final layouts,    ``gray-bus``: "wptr_synchronizer: arrivals
+                            with the flop's five nets left out of the     spread over"; lane 1's write pointer at
+                            extracted SPEF, so that the report            437, 306 and 233 ps on RL2 and 453, 316
+                            estimates only those from the placement       and 240 ps on RG2 at slow, typical and
+                            (``CHECK_ESTIMATE_UNEXTRACTED=1``)            fast (123.8 and 113.9 ps at slow without
+                                                                          the fault)
 ``gray_launch_clock_late``  150 ps of net delay to the clock pin of       ``gray-bus``: spread of
                             ``lanes[1].lane_rx.wptr_gray[2]`` (a patch    ``ingress.lanes[1].wptr_synchronizer``
                             of the constraints), no data wire moved       over 150 ps; on GL1 206, 184 and 173 ps
@@ -552,10 +556,11 @@ fault                       what it breaks                                caught
 =========================== ============================================= ===========================================
 
 The 1.0 GHz configuration also lists release 1.3's holdoff and single-shot
-faults, caught by the ``holdoff`` run. The faults check of the release
-runs S17 and S18 had not ended when this was written; the five faults of
-the ingress and the layout faults were each seen to fail in scratch builds
-of the bench or by hand on the final layouts (``runs/realign-2.rst``). The old Gray-bus report passes
+faults, caught by the ``holdoff`` run. The release runs S19 and S20
+caught every fault of their configurations (16 of 16 and 10 of 10), and
+the five faults of the ingress and the layout faults were also seen to
+fail in scratch builds of the bench or by hand on the final layouts
+(``runs/realign-2.rst``). The old Gray-bus report passes
 ``gray_launch_clock_late`` (44.6 ps on GL1), which is why it was mended.
 
 The configuration of release 1.1 lists one fault of the change,
@@ -579,6 +584,22 @@ with the largest spread 139.8 ps on L10 (``ingress.lanes[0].wptr_synchronizer``
 at slow) and 91.7 ps on L13 (``ingress.lanes[1].wptr_synchronizer``). Moving the bit's first synchronizer stage instead of its launch
 flop raised the spread only to 161 ps at slow and passed at typical and
 fast, so the fault moves the launch flop.
+
+The configurations of release 2.2 give the script the SPEF as a second
+argument, because on RL2 the estimate from the placement reads 151.1 ps of
+spread on lane 1's write pointer at slow without the fault, over the 150
+ps limit, where the extracted SPEF reads 123.8 ps. The script leaves out
+of the SPEF each net with a pin on the moved flop (five: D, QN, scan in,
+scan enable and clock), and fails unless the SPEF names that flop once and
+at least one net is left out. The report, with
+``CHECK_ESTIMATE_UNEXTRACTED=1``, estimates every net from the placement
+and then reads the SPEF over the estimates, so that only the left-out nets
+keep estimated parasitics. Run by hand on copies of RL2 and RG2 without
+the fault, its reports at all three corners equal those of the own checks
+on the extracted SPEF but for the line that names the parasitics (123.8 ps
+on RL2 at slow); with the fault they give the spreads in the table above.
+A SPEF that did not name the flop stopped the script with "no net of ...
+left".
 
 Each RTL fault was first caught by one bench run only. Two now fail a
 second run, where their effect reaches that run's checks:

@@ -276,18 +276,22 @@ budgets, the clocks' periods and uncertainties and the lane skew budget
 The power comes from the runs that recorded the sign-off figures of RL2
 and RG2, with the activity of the workload run at each level's clocks and
 the macros' figures of the limits (scaled by 1.1 in the grade, as for
-release 2.0). The drop comes from the whole sign-off runs S17 and S18,
-which had not ended when this table was written.
+release 2.0). The drop comes from the whole sign-off runs S19 and S20.
 
 ====================================== ================== ================
-figure                                 jst_realign (S17)  jst_fast_realign
-                                                          (S18)
+figure                                 jst_realign (S19)  jst_fast_realign
+                                                          (S20)
 ====================================== ================== ================
 power, mW                              74.40              81.79
-IR drop VSS, %                         not ended          not ended
-IR drop VDD, %                         not ended          not ended
-parent's share of the 3% budget        not ended          not ended
+IR drop VSS, %                         1.16               1.28
+IR drop VDD, %                         1.06               1.17
+parent's share of the 3% budget        1.84               1.72
 ====================================== ================== ================
+
+The worst drop of both layouts is on VSS at the lane buffer of lane 1
+(8.14 mV on RL2, 8.93 mV on RG2), and on VDD at that of lane 0. The drops
+round to those of release 1.3 at 1.0 GHz and release 2.0 in the grade, so
+their parent's shares stand.
 
 These figures are estimates, for the reasons of section Estimates.
 

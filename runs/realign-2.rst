@@ -5,8 +5,7 @@ Release 2.2 mends one fault of release 2.1's ingress and lays the mended
 function out anew twice: layout RL2 at 1.0 GHz (level ``jst_realign``)
 and layout RG2 in the 1.1 GHz grade (level ``jst_fast_realign``), with
 release 2.1's flow, outline, pins and notch keep-out. Its whole sign-off
-runs at the release bars, S17 and S18, had not ended when this record was
-written (section Sign-off).
+runs at the release bars are S19 and S20 (section Sign-off).
 
 Lost frames after errors in the last record of lane 3
 -----------------------------------------------------
@@ -52,16 +51,16 @@ simulates 11 ms, against 609 us before.
 Runs in scratch builds of the bench with the patch (1.0 GHz, ``skew_fast``
 seed 2):
 
-======================================== ================================= ===========================
-RTL                                      result                            first failing line
-======================================== ================================= ===========================
-release 2.1 (``eco/realign`` at bcf1d8d) BENCH FAIL in the first phase    "errors register 0x00000180
-                                         (every frame, 12 words of skew):  has unexpected bits
-                                         after the error in frame 26, the  0x00000100", then "no event
-                                         timeout bit and frame 27 lost     for record 6416 of frame 27"
-release 2.2                              BENCH PASS: 0 frames short in
-                                         each of the four phases
-======================================== ================================= ===========================
+========================================== ================================== ============================
+RTL                                        result                             first failing line
+========================================== ================================== ============================
+release 2.1 (``eco/realign`` at bcf1d8d)   BENCH FAIL in the first phase      "errors register 0x00000180
+                                           (every frame, 12 words of skew),   has unexpected bits
+                                           after the error in frame 26, the   0x00000100", then "no event
+                                           timeout bit and frame 27 lost      for record 6416 of frame 27"
+release 2.2                                BENCH PASS, 0 frames short in
+                                           each of the four phases
+========================================== ================================== ============================
 
 The planted fault ``settle_one_round`` puts release 2.1's settling round
 back (``waiting_start`` held at 0) and failed the same way;
@@ -210,9 +209,80 @@ without the fault. On the clean RL2 DEF the Gray-bus report with
 parasitics estimated from the placement (``CHECK_SPEF=``, as that fault's
 command runs it) reads 151.1 ps of spread on lane 1's write pointer, over
 the 150 ps limit; with the extracted SPEF the report reads 123.8 ps and
-passes. Every other check of S17 passed. The fault's command needs a
-clean layout that passes the estimate, or a form of the fault judged on
-extracted parasitics; neither was done in this work.
+passes. Every other check of S17 passed.
+
+The Gray-bus fault judged on the extracted SPEF
+-----------------------------------------------
+
+The fault moves the launch flop ``lanes[1].lane_rx.wptr_gray[2]`` to the
+north-east corner of the L. The extracted SPEF still holds the wires to
+its old place, which is why release 2.1's form of the fault estimated
+every net from the placement; on RL2 that estimate is 27.3 ps more
+pessimistic than the extraction on lane 1's write pointer and crosses the
+limit without the fault. Two changes, which leave the layouts, their
+views and every own check as they were:
+
+* ``tests/faults/move_gray_launch.tcl`` takes the SPEF as a second
+  argument and leaves out of it the five nets with a pin on the moved flop
+  (D, QN, scan in, scan enable and clock). It fails unless the SPEF names
+  the flop once and at least one net is left out; given a SPEF cut short
+  before that name it stopped with "no net of
+  lanes[1].lane_rx.wptr_gray[2]$_SDFFE_PP0P_ left ...".
+* The Gray-bus report, with ``CHECK_ESTIMATE_UNEXTRACTED=1``, first
+  estimates every net from the placement and then reads the SPEF, which
+  replaces the estimate of each net it holds.
+
+By hand on RL2, slow corner: the full SPEF read over the estimates gives
+the same table as the SPEF alone (123.8 ps on lane 1's write pointer);
+the five nets left out with the flop in place give 123.7 ps; every net
+estimated gives 151.1 ps; the flop moved and its nets left out gives
+437.3 ps. In copies of the project, as the faults check runs them, the
+clean command passed on RL2 and RG2 at all three corners, with reports
+equal to the own checks' on the extracted SPEF but for the line that
+names the parasitics, and the fault failed at every corner::
+
+    RL2  ingress.lanes[1].wptr_synchronizer  437.3 ps SS, 305.8 ps TT, 233.4 ps FF
+    RG2  ingress.lanes[1].wptr_synchronizer  453.0 ps SS, 315.7 ps TT, 240.3 ps FF
+
+Both configurations of release 2.2 use this form; releases 1.0 to 2.0
+keep theirs. The runs S17 and S18 are superseded by S19 and S20 below.
+
+Release runs S19 and S20
+------------------------
+
+At commit d483f7d, ``signoff run signoff/jst_realign.toml --release -j 7``
+(S19, RL2) and ``signoff run signoff/jst_fast_realign.toml --release -j 7``
+(S20, RG2) started side by side at 13:43 UTC. S20 ended at 16:50 and S19
+at 17:08::
+
+    S19  SIGNOFF PASS jst_realign: 31 passed; not applicable: frozen, antenna, levels
+    S20  SIGNOFF PASS jst_fast_realign: 31 passed; not applicable: frozen, antenna, levels
+
+Both reports have release true and nothing not run. From them:
+
+=================== =============================== ===============================
+check               S19, RL2 (1.0 GHz)              S20, RG2 (1.1 GHz)
+=================== =============================== ===============================
+bench, gatesim      20 of 20, 24 of 24              20 of 20, 24 of 24
+coverage            99.31% lines, 99.12% branches   99.31% lines, 99.12% branches
+mutants             30 of 30, control 20 of 20      30 of 30, control 20 of 20
+faults              16 of 16 (4,400 s)              10 of 10 (3,056 s)
+record              17 of 17                        17 of 17
+IR drop VDD / VSS   1.06% / 1.16% (8.14 mV at lane  1.17% / 1.28% (8.93 mV at lane
+                    1's buffer)                     1's buffer)
+DRC                 0 violations                    0 violations
+=================== =============================== ===============================
+
+The faults check ran ``gray_launch_far``'s command on a clean copy
+("every bus within 800 ps and 150 ps" at slow, typical and fast) and on
+the planted copy::
+
+    left out of 6_final.spef: 5 nets of lanes[1].lane_rx.wptr_gray[2]$_SDFFE_PP0P_ (name *63606)
+    gray_launch_far: the command exited with 2 and printed 'wptr_synchronizer: arrivals spread over'
+
+Every figure in the reports of S17 and S18 is the same in S19 and S20
+but the bench's simulation time (176 s and 166 s, against 185 s and
+174 s).
 
 Not run
 -------
@@ -220,4 +290,5 @@ Not run
 14 words of lane skew (48 ns) in the grade, which release 2.2 would leave
 at 24 words by the specification's derivation; coverage, mutants and
 gate-level runs at 1200 MHz; a release run from a clean clone of release
-2.2's commit.
+2.2's commit (S19 and S20 ran in the working checkout, on layouts built
+there).

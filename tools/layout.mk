@@ -27,8 +27,9 @@ CTS_LIMITS = -max_skew 40
 
 # The OpenROAD flow scripts run with laypnr in place of openroad. Their stages
 # are called by the do- targets, which rebuild without asking, so the rules
-# below decide what is stale.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# below decide what is stale. The flow's make runs with -j1, because under
+# make -j it would start the do- targets of one call side by side.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG_FILE)) \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \

@@ -284,6 +284,25 @@ Every figure in the reports of S17 and S18 is the same in S19 and S20
 but the bench's simulation time (176 s and 166 s, against 185 s and
 174 s).
 
+Rebuild from a clean clone
+--------------------------
+
+A clean clone with an empty build folder first ran ``make -j2
+realign-checks fast-realign-checks`` at commit 68049ee. Both floorplans
+failed at once::
+
+    [ERROR ORD-0007] .../flow/results/asap7/jst/realign/1_synth.odb does not exist.
+
+Under ``make -j2`` the flow's own make had started ``do-1_synth`` and
+``do-floorplan`` of one call side by side. The layout rules now run the
+flow's make with ``-j1`` (commit c71bc14). A clean clone of c71bc14 then
+built the sources, the synthesis, both layouts, their views and own checks
+in 14 minutes (17:25 to 17:39 UTC). The synthesized netlist, the final
+DEF, netlist, SPEF and SDC of each layout, its placed DEF and every text
+view were byte-equal to those that S19 and S20 signed off, and the GDS
+files were equal record by record apart from their date stamps. No sign-off
+run was made in that clone.
+
 Not run
 -------
 
@@ -291,4 +310,4 @@ Not run
 at 24 words by the specification's derivation; coverage, mutants and
 gate-level runs at 1200 MHz; a release run from a clean clone of release
 2.2's commit (S19 and S20 ran in the working checkout, on layouts built
-there).
+there, which a clean clone rebuilt byte-equal).

@@ -225,8 +225,8 @@ views and every own check as they were:
 * ``tests/faults/move_gray_launch.tcl`` takes the SPEF as a second
   argument and leaves out of it the five nets with a pin on the moved flop
   (D, QN, scan in, scan enable and clock). It fails unless the SPEF names
-  the flop once and at least one net is left out; given a SPEF cut short
-  before that name it stopped with "no net of
+  the flop once and at least one net is left out; given a SPEF from which
+  the flop's name had been taken out, it stopped with "no net of
   lanes[1].lane_rx.wptr_gray[2]$_SDFFE_PP0P_ left ...".
 * The Gray-bus report, with ``CHECK_ESTIMATE_UNEXTRACTED=1``, first
   estimates every net from the placement and then reads the SPEF, which
@@ -289,10 +289,7 @@ Rebuild from a clean clone
 
 A clean clone with an empty build folder first ran ``make -j2
 realign-checks fast-realign-checks`` at commit 68049ee. Both floorplans
-failed at once::
-
-    [ERROR ORD-0007] .../flow/results/asap7/jst/realign/1_synth.odb does not exist.
-
+failed at once, because ``1_synth.odb`` of their layout did not exist yet.
 Under ``make -j2`` the flow's own make had started ``do-1_synth`` and
 ``do-floorplan`` of one call side by side. The layout rules now run the
 flow's make with ``-j1`` (commit c71bc14). A clean clone of c71bc14 then

@@ -300,6 +300,15 @@ view were byte-equal to those that S19 and S20 signed off, and the GDS
 files were equal record by record apart from their date stamps. No sign-off
 run was made in that clone.
 
+In another clean clone of c71bc14, ``env HOME= bash .ci/run`` ran from
+17:40 to 18:51 UTC and printed "10 passed, 0 failed". Its longest lanes::
+
+    ci: realign-bench passed in 4217 s
+    ci: fast-realign-bench passed in 1467 s
+
+The 1.0 GHz lane runs the bench with coverage, whose twelve runs took
+139 s without it; the other eight steps took 24 s to 223 s each.
+
 Not run
 -------
 

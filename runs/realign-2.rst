@@ -306,8 +306,9 @@ In another clean clone of c71bc14, ``env HOME= bash .ci/run`` ran from
     ci: realign-bench passed in 4217 s
     ci: fast-realign-bench passed in 1467 s
 
-The 1.0 GHz lane runs the bench with coverage, whose twelve runs took
-139 s without it; the other eight steps took 24 s to 223 s each.
+The 1.0 GHz lane runs the bench and coverage checks. Its bench check's
+twelve runs took 139 s, so the coverage check took most of the lane. The
+other eight steps took 24 s to 223 s each.
 
 Not run
 -------

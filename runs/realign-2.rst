@@ -306,9 +306,11 @@ In another clean clone of c71bc14, ``env HOME= bash .ci/run`` ran from
     ci: realign-bench passed in 4217 s
     ci: fast-realign-bench passed in 1467 s
 
-The 1.0 GHz lane runs the bench and coverage checks. Its bench check's
-twelve runs took 139 s, so the coverage check took most of the lane. The
-other eight steps took 24 s to 223 s each.
+The 1.0 GHz lane runs the bench and coverage checks side by side. The
+bench check's build ended at 18:03 UTC, and its twelve runs, 139 s in
+all, ran from 18:48; the coverage check ended at 18:51. Where the 45
+minutes between went was not traced. The other eight steps took 24 s to
+223 s each.
 
 Not run
 -------

@@ -172,6 +172,14 @@ name = "settle_one_round"
 patch = "tests/faults/realign_settle_one_round.patch"
 fails = "bench:run/test=skew_fast,seed=2"
 
+# The write-pointer synchronizer showing all ones for one cycle after a core
+# reset, so that the ingress reads words not yet written, which the core
+# resets just before a frame's markers must catch
+[[fault]]
+name = "sync_first_set"
+patch = "tests/faults/realign_sync_first_set.patch"
+fails = "bench:run/test=resets_alone,seed=4"
+
 # The holdoff and single-shot faults of release 1.3, on the revision's
 # sources, caught by the holdoff run and its single-shot phase
 [[fault]]

@@ -1,5 +1,5 @@
 diff --git a/tb/jst_tb.sv b/tb/jst_tb.sv
-index e19d209..ee89541 100644
+index e19d209..00b80a2 100644
 --- a/tb/jst_tb.sv
 +++ b/tb/jst_tb.sv
 @@ -508,6 +508,7 @@ module jst_tb;
@@ -225,7 +225,66 @@ index e19d209..ee89541 100644
    // LONG LANE RESET ENDING BEFORE A MARKER
    // The lane is held in reset for 100 words and released 5 words before it
    // sends its marker. Words that arrive during the reset are not written, so
-@@ -2950,7 +3124,10 @@ module jst_tb;
+@@ -1713,9 +1887,58 @@ module jst_tb;
+     wait_word(frame + 2, 1000);
+     read_reg(ADDR_STATUS, value);
+     if (value[2:0] != 3'b100) fail($sformatf("status 0x%08h, expected aligned without tables", value));
++
++    // Core resets alone, each released a few words before a frame's markers
++    core_resets_before_markers();
+     drain();
+   endtask
+ 
++  // CORE RESET BEFORE THE MARKERS
++  // A core reset alone empties every lane buffer on both sides, and the
++  // ingress reads a buffer word only once the synchronized write pointer
++  // shows it written. While the lanes run, it then aligns at the next
++  // markers without an error when every lane's synchronized reset has
++  // released before its marker arrives. Each reset lasts 16 lane words (58 ns
++  // or more at either lane period of the bench) and core_rst_n rises 4, 8,
++  // ... 24 words before the leading lane's marker, more than the three lane
++  // cycles that the release takes. At word 300 of that frame the status must
++  // show the ingress aligned with no error, and the errors register must
++  // read 0.
++  function automatic longint leading_word();
++    longint word;
++    word = lane_word[0];
++    for (int lane = 1; lane < 4; lane++)
++      if (lane_word[lane] > word) word = lane_word[lane];
++    return word;
++  endfunction
++
++  task automatic core_resets_before_markers();
++    int frame;
++    longint marker;
++    bit [31:0] value;
++    for (int ahead = 4; ahead <= 24; ahead += 4) begin
++      frame = frame_now() + 1;
++      if (leading_word() > longint'(frame) * FRAME_WORDS - ahead - 20) frame++;
++      marker = longint'(frame) * FRAME_WORDS;
++      while (leading_word() < marker - ahead - 16) @(posedge core_clk);
++      between_core_edges();
++      core_rst_n = 0;
++      scoreboard_reset(frame);
++      while (leading_word() < marker - ahead) @(posedge core_clk);
++      between_core_edges();
++      core_rst_n = 1;
++      wait_word(frame, 300);
++      read_reg(ADDR_STATUS, value);
++      if (value[3:0] != 4'b0100)
++        fail($sformatf("status 0x%08h in frame %0d after a core reset released %0d words before its markers, expected aligned without an error",
++                       value, frame, ahead));
++      read_reg(ADDR_ERRORS, value);
++      if (value != 0)
++        fail($sformatf("errors register 0x%08h in frame %0d after a core reset released %0d words before its markers",
++                       value, frame, ahead));
++    end
++  endtask
++
+   // CALIBRATION WHILE TRACKING
+   // Processing stops at the record that meets the calibration start and
+   // resumes after the next aligned marker round. The weight updates still
+@@ -2950,7 +3173,10 @@ module jst_tb;
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
@@ -237,7 +296,7 @@ index e19d209..ee89541 100644
        "skew_slow": test_skew(-200.0);
        "resets_alone": test_resets_alone();
        "resets_together": test_resets_together();
-@@ -2973,6 +3150,7 @@ module jst_tb;
+@@ -2973,6 +3199,7 @@ module jst_tb;
  
    initial begin
      #1;

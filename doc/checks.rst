@@ -529,7 +529,7 @@ gray_launch_far     the placement of the Gray launch flop         ``gray-bus``: 
 =================== ============================================= ===========================================
 
 The configurations of release 2.2 list release 1.0's three RTL faults and
-their second catches as patches of the revision's sources, and five more:
+their second catches as patches of the revision's sources, and six more:
 
 =========================== ============================================= ===========================================
 fault                       what it breaks                                caught by
@@ -540,6 +540,11 @@ fault                       what it breaks                                caught
                             markers that were already waiting, which      0x00000180 has unexpected bits 0x00000100"
                             settle one round again, as in release 2.1     at the seventh error in the last record of
                                                                           lane 3, and the next frame's records lost
+``sync_first_set``          the first synchronizer stage reset to ones,   bench ``resets_alone``: "status 0x00000008
+                            so after a core reset the ingress's           in frame 14 after a core reset released 4
+                            write-pointer synchronizer shows 42 words     words before its markers, expected aligned
+                            written for one cycle and the ingress reads   without an error", errors 0x101 (1.0 GHz,
+                            words not yet written                         scratch build)
 ``gray_launch_far``         as above, on the revision's final layouts,    ``gray-bus``: "wptr_synchronizer: arrivals
                             with the flop's five nets left out of the     spread over"; lane 1's write pointer at
                             extracted SPEF, so that the report            437, 306 and 233 ps on RL2 and 453, 316
@@ -562,6 +567,29 @@ the five faults of the ingress and the layout faults were also seen to
 fail in scratch builds of the bench or by hand on the final layouts
 (``runs/realign-2.rst``). The old Gray-bus report passes
 ``gray_launch_clock_late`` (44.6 ps on GL1), which is why it was mended.
+
+``sync_first_set`` changes the one synchronizer module that every
+clock crossing uses, and shows at the ports through the ingress's
+write-pointer synchronizers alone. Each lane's read-pointer synchronizer
+shows all ones only in the first lane cycle after its reset, while that
+lane's write pointer is still 0, so the buffer-full compare stays false.
+In a scratch build with the fault in those synchronizers alone, that
+compare was never true in any of the bench's thirteen runs (the twelve
+and ``saturation``), and each run printed the same as on the clean RTL.
+The request and acknowledge
+synchronizers of the ring handshakes have their reset tied low, so the
+changed line never acts there. Without the ``resets_alone`` run's core
+resets just before a frame's markers, every bench run passes with this
+fault: the bench's other core resets come hundreds of words before the
+next markers, and the stale words that the ingress reads are records,
+which the search discards. A sweep in a scratch build at 1.0 GHz, with
+the release 0 to 44 words before the leading lane's marker, failed with
+the fault from 2 to 20 words. On the clean RTL it aligned without an
+error from 2 words on; at 0 and 1 word the leading lane's marker comes
+before that lane's reset has released and is not written. The run takes
+4 to 24 words in steps of 4, and the fault fails it at 4 to 20 words at
+both core periods
+(``runs/realign-3.rst``).
 
 The configuration of release 1.1 lists one fault of the change,
 ``holdoff_short``, which loads the holdoff counter one cycle short in the

@@ -504,7 +504,9 @@ first round in which every fill is at least 6 words. Its bench change
 ``eco/realign/realign_bench.patch`` on release 1.3's patched bench adds to
 the ``skew_fast`` run a late-error phase and four phases of 150 frames
 each with the last record of lane 3 damaged in every frame or in every
-fourth frame. Synthesis of the patched RTL draws every unit anew, so
+fourth frame, and to the ``resets_alone`` run six core resets alone,
+released 4 to 24 words before the leading lane's next marker, after each
+of which the ingress must align at that frame with no error bit set. Synthesis of the patched RTL draws every unit anew, so
 release 2.2 is synthesized once and laid out anew twice in release 1.0's
 outline and pins: at 1.0 GHz (level ``jst_realign``) and in the 1.1 GHz
 grade (level ``jst_fast_realign``). Release 2.1's patches are those of

@@ -543,8 +543,8 @@ fault                       what it breaks                                caught
 ``sync_first_set``          the first synchronizer stage reset to ones,   bench ``resets_alone``: "status 0x00000008
                             so after a core reset the ingress's           in frame 14 after a core reset released 4
                             write-pointer synchronizer shows 42 words     words before its markers, expected aligned
-                            written for one cycle and the ingress reads   without an error", errors 0x101 (1.0 GHz,
-                            words not yet written                         scratch build)
+                            written for one cycle and the ingress reads   without an error" (S21 and S22)
+                            words not yet written
 ``gray_launch_far``         as above, on the revision's final layouts,    ``gray-bus``: "wptr_synchronizer: arrivals
                             with the flop's five nets left out of the     spread over"; lane 1's write pointer at
                             extracted SPEF, so that the report            437, 306 and 233 ps on RL2 and 453, 316
@@ -561,11 +561,11 @@ fault                       what it breaks                                caught
 =========================== ============================================= ===========================================
 
 The 1.0 GHz configuration also lists release 1.3's holdoff and single-shot
-faults, caught by the ``holdoff`` run. The release runs S19 and S20
-caught every fault of their configurations (16 of 16 and 10 of 10), and
-the five faults of the ingress and the layout faults were also seen to
-fail in scratch builds of the bench or by hand on the final layouts
-(``runs/realign-2.rst``). The old Gray-bus report passes
+faults, caught by the ``holdoff`` run. The sign-off runs S21 and S22 of
+release run R11 caught every fault of their configurations (17 of 17 and
+11 of 11, ``runs/realign-3.rst``), and the faults of the ingress and the
+layout faults were also seen to fail in scratch builds of the bench or by
+hand on the final layouts (``runs/realign-2.rst``, ``runs/realign-3.rst``). The old Gray-bus report passes
 ``gray_launch_clock_late`` (44.6 ps on GL1), which is why it was mended.
 
 ``sync_first_set`` changes the one synchronizer module that every

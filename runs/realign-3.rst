@@ -4,7 +4,8 @@ Release 2.2: core resets just before a frame's markers
 Release 2.2's bench gains one phase, for a fault that every bench run
 passed: ``rtl/jst_sync.sv`` with the first stage reset to ones
 (``sync_first <= '1``). The RTL, the layouts RL2 and RG2 and their views
-are unchanged.
+are unchanged. Release run R11 signed off both levels from a clean clone
+(section Release run R11).
 
 The fault
 ---------
@@ -79,8 +80,47 @@ and in the same five places at 0.909 ns. Both configurations of release
 (``tests/faults/realign_sync_first_set.patch``), caught by
 ``resets_alone``.
 
+Release run R11
+---------------
+
+A clean clone of commit 9f0a13b with an empty build folder and the locked
+files ran ``make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7``
+from 06:12 UTC. The sources, synthesis, both layouts, their views and own
+checks were built by 06:29, and the two sign-off runs then went side by
+side: S21 (``signoff/jst_realign.toml`` on RL2) ended at 09:58 and S22
+(``signoff/jst_fast_realign.toml`` on RG2) at 10:05. make exited with 0::
+
+    S21  SIGNOFF PASS jst_realign: 31 passed; not applicable: frozen, antenna, levels
+    S22  SIGNOFF PASS jst_fast_realign: 31 passed; not applicable: frozen, antenna, levels
+
+Both reports have release true and nothing not run. The rebuilt check
+found every committed view equal to the one built in the clone (6 of 6
+each). From the reports:
+
+=================== =============================== ===============================
+check               S21, RL2 (1.0 GHz)              S22, RG2 (1.1 GHz)
+=================== =============================== ===============================
+bench, gatesim      20 of 20, 24 of 24              20 of 20, 24 of 24
+coverage            99.313% lines, 99.117% branches 99.313% lines, 99.117% branches
+mutants             30 of 30, control 20 of 20      30 of 30, control 20 of 20
+faults              17 of 17 (4,984 s)              11 of 11 (4,907 s)
+record              17 of 17                        17 of 17
+IR drop VDD / VSS   1.06% / 1.16%                   1.17% / 1.28%
+DRC                 0 violations                    0 violations
+=================== =============================== ===============================
+
+The faults check caught ``sync_first_set`` in both::
+
+    S21  caught by bench:run/test=resets_alone,seed=4: BENCH FAIL, after: ERROR at 233548.3 ns: status 0x00000008 in frame 14 after a core reset released 4 words before its markers, expected aligned without an error
+    S22  caught by bench:run/test=resets_alone,seed=4: BENCH FAIL, after: ERROR at 212558.0 ns: status 0x00000008 in frame 14 after a core reset released 4 words before its markers, expected aligned without an error
+
+Each report's figures equal those that ``runs/signoff.csv`` records for
+its level, to that file's rounding, and the coverage, mutants and IR
+figures equal S19's and S20's (``runs/realign-2.rst``). The bench noted that its twelve runs
+took 118 s (S21) and 121 s (S22), over the 40 s that the command advises.
+
 Not run
 -------
 
-The fault against the benches of releases 1.0 to 2.1, which have no core
+A CI run at this commit. The fault against the benches of releases 1.0 to 2.1, which have no core
 reset just before a frame's markers.
